@@ -60,9 +60,10 @@ set_load 5 [all_outputs]
 
 set pick_in [get_ports {simd*_pick[*] simd*_op_ready}]
 set op_out [get_ports {simd*_op_avail[*] simd*_op_valid simd*_op_wave[*] simd*_op_data[*]}]
+set live_out [get_ports {simd*_live}]
 set redirect_in [get_ports {simd*_redirect_valid simd*_redirect_wave[*] simd*_redirect_pc[*]}]
 set l2_in [get_ports {l2_req_ready l2_ret_valid l2_ret_data[*]}]
-set l2_out [get_ports {l2_req_valid l2_req_addr[*] l2_ret_ready}]
+set l2_out [get_ports {l2_req_valid l2_req_addr[*] l2_ret_ready l2_live}]
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
 set core_chains {}
@@ -88,13 +89,13 @@ if { $mode eq "shift" } {
   set core_quarter [expr { $core_period / 4.0 }]
   set ring_quarter [expr { $ring_period / 4.0 }]
   port_budget input $core $core_quarter [list $pick_in $redirect_in $l2_in $core_scan_in $scan_enable]
-  port_budget output $core $core_quarter [list $op_out $l2_out $core_scan_out]
+  port_budget output $core $core_quarter [list $op_out $live_out $l2_out $core_scan_out]
   port_budget input $ring $ring_quarter [list $ring_in $ring_scan_in]
   port_budget output $ring $ring_quarter [list $ring_out $ring_scan_out]
 } else {
   # SIMD: the scheduler picks late in the same cycle
   port_budget input $core 765 $pick_in
-  port_budget output $core 765 $op_out
+  port_budget output $core 765 [list $op_out $live_out]
   port_budget input $core 470 $redirect_in
 
   # L2

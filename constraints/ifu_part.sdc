@@ -53,7 +53,7 @@ set redirect_in [get_ports {simd_redirect_valid simd_redirect_wave[*] simd_redir
 set return_in [get_ports {fill_ret_valid fill_ret_tag[*] fill_ret_data[*]}]
 set request_out [get_ports {fill_req_valid fill_req_addr[*] fill_req_tag[*]}]
 set credit_in [get_ports fill_req_ready]
-set config_in [get_ports {cfg_depth[*]}]
+set config_in [get_ports {cfg_depth[*] cfg_invalidate}]
 set status_out [get_ports {stat_ops[*] stat_bad_picks[*]}]
 set reset_in [get_ports rst_core_n]
 set test_in [get_ports {scan_en scan_in[*]}]

@@ -112,7 +112,10 @@ so a line cannot be evicted before its waiting requests have read it.
 Invalidate-all
 ~~~~~~~~~~~~~~
 
-A pulse on ``invalidate`` sets ``invalidate_busy`` from the next cycle.
+A pulse on ``invalidate`` sets ``invalidate_busy`` from the next cycle. The
+same register drives ``cfg_invalidate`` of every partition, which marks every
+wave at that edge, so the next redirect of each wave fetches its lines again
+(the "Interface" document, Redirect).
 While it is high, no new request is issued from the input registers, but
 replays, L2 requests and fills continue. Once the compare stage is empty, no
 miss register is taken and every park queue is empty, all valid bits are

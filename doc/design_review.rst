@@ -6,7 +6,9 @@ checked against the requirements before design work, by working concrete
 cases through it. Rows DR-1 to DR-17 are cases in which the plan as first
 written fails, with the change that was made. Rows DR-18 to DR-23 are faults
 found later, during the RTL, testbench and placement work, that changed the
-plan. Numbers are recomputed from the current plan, with ``WAVES`` = 12.
+plan. Rows DR-24 to DR-28 come from a second review of the plan and were
+worked through the design as built. Numbers are recomputed from the current
+plan, with ``WAVES`` = 12.
 
 The last column names what covers each row. Testbench runs are named by
 their ``+test=`` argument, and every run also checks each op and its cycle
@@ -335,3 +337,96 @@ rows say so.
        each partition's enable bits under that partition.
      - Not yet covered: no recorded top run has placed the change. Placed
        timing of the next top run, then flat timing.
+   * - DR-24
+     - A pick is safe only on the same cycle's ``op_avail``. Sign-off lets
+       ``op_avail`` reach its pin at 1,176 - 35 - 765 = 376 ps, and the pick
+       must be back at 765 ps, so the scheduler has 389 ps although the
+       output budget promises it 765 ps. Both ports pass, while the path
+       across the chip needs 376 + 765 + 376 = 1,517 ps. A scheduler that
+       registers ``op_avail`` instead sees wave 5's only op in cycles 0 and
+       1 and picks it in cycles 1 and 2. The second pick is ignored, and the
+       scheduler waits for an op that never comes.
+     - serious
+     - The scheduler picks from the previous cycle's ``op_avail`` and leaves
+       out any wave it picked or redirected in that cycle. A pick is accepted
+       on a queued op of its wave, room in the output buffer and a live
+       partition, all taken from registers early in the cycle. ``op_avail``
+       now leaves room for three picks in flight, so the output buffer holds
+       five ops (four spares). One op per cycle holds with ``op_ready`` high.
+     - ``+test=workload`` (4.0 ops per cycle with the new scheduler) and
+       ``+test=backpressure``, in which the scheduler picks by the rule
+       whenever it can while ``op_ready`` is low for up to 40 cycles, and
+       every such pick must be accepted. The same run has the case above, a
+       wave picked in two cycles in a row and picks past the buffer room,
+       each accepted or ignored and counted as the "Interface" document
+       (Pick) states.
+   * - DR-25
+     - After ``rst_core_n`` rises, redirects are ignored until the
+       configuration has crossed from ``clk_ring``, which takes a varying
+       number of core cycles. The redirect port has no ready, and
+       ``op_avail`` is low both in reset and before a wave starts. A SIMD that
+       sends wave 0's start PC a few cycles early loses it, and the wave
+       hangs. At reset entry L2 must drop every request accepted up to
+       ``E2``, but its own synchronizer on the asynchronous pin can act a
+       cycle apart from the unit's, and a request that survives returns an
+       old line to the restarted cache.
+     - serious
+     - New outputs ``simd<n>_live`` and ``l2_live``, driven by registers.
+       ``simd<n>_live`` is high exactly while partition ``n`` accepts
+       redirects, and ``l2_live`` falls at ``E2`` and rises in the first live
+       cycle. The SIMD sends no redirect or pick while its bit is low, and L2
+       drops every outstanding request while ``l2_live`` is low.
+     - ``+test=core_reset``: after a core reset each SIMD starts a wave in
+       the first cycle in which its live bit is high, and the wave must run.
+       Redirects before it are ignored. L2 holds requests when the reset
+       asserts and drops them on ``l2_live``. ``+test=ring``: a partition is
+       disabled and enabled again, with its live bit checked in every
+       cycle.
+   * - DR-26
+     - Wave 3 is stopped after a branch at 0x1004. Its window holds the line
+       with 0x1008, and later lines are in its fetch buffer. New code is
+       written at 0x1008 and an invalidate-all clears only the cache. The
+       redirect to 0x1008 is sequential, so it only resumes, and the wave
+       runs the old bytes from its window. A program loaded directly behind
+       the last branch of the old one meets the same, and a branch to the new
+       code does not help, because its redirect is again sequential.
+     - serious
+     - The invalidate-all reaches every partition as ``cfg_invalidate``, a
+       one-cycle pulse that marks every wave at the edge at which the cache
+       starts to hold new lookups. The next redirect of a marked wave is a
+       full one even when sequential, and clears the mark, so the wave's
+       lines are looked up again after the clear.
+     - ``+test=invalidate``: the case above, and a new program loaded
+       directly behind a final branch. Each wave must run the new bytes.
+   * - DR-27
+     - A ring reset alone while the core runs. A configuration shadow reset
+       with the other flops would change while the core captures it, and
+       the core could take a mix of the written and the reset values. A
+       command toggle that rests at 1 after one invalidate-all would return
+       to 0, and the core would see a change and clear its cache.
+     - serious
+     - The design as built did not fail. The shadow's data flops had no
+       reset and loaded only while the handshake was idle, and the first
+       copy after a ring reset made the core record the toggle without
+       acting. The command now travels as one bit of the copy over the
+       four-phase handshake, whose reset state is idle, and acts once per
+       copy, so neither the toggle nor the first-copy flag is needed.
+     - ``+test=ring_reset``: a ring reset alone after a ``DEPTH`` write and
+       after an invalidate-all, then a lookup of a cached line, which must
+       hit with no L2 request, while waves keep fetching at the last depth.
+       Sign-off's crossing check has not been run yet.
+   * - DR-28
+     - If a node acted on hop 1 and passed every other frame unchanged, a
+       write with hop 2 for the second of 80 compute units would pass node 1
+       with 2, node 2 would not act either, and only the first unit could be
+       configured. A bench with one node and a model from the same text
+       would pass.
+     - none
+     - No change. The "Interface" document (Register ring) has every node
+       lower a nonzero hop count by one, act on hop 1 and pass hop 0
+       unchanged, and ``ifu_ring_node`` does so. The plan now states the
+       rule as well.
+     - ``+test=ring``: frames with hop 1, 2 and 3 through two nodes, the
+       second being the unit again behind its own ``ring_out``, each node
+       acting only on its own. Every run checks the hop count of every frame
+       at ``ring_out``.

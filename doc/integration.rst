@@ -157,9 +157,13 @@ logic between the pin and the next edge. The budgets assume that every input
 is driven by a cell no weaker than ``BUFx2_ASAP7_75t_R`` and that every output
 drives at most 5 fF.
 
-The SIMD schedulers must redirect every branch op, and the L2 partner must
-answer each line request with two 32-byte beats in request order. The unit
-keeps at most four requests outstanding.
+The SIMD schedulers must redirect every branch op, pick from the previous
+cycle's ``op_avail`` without picking a wave that they picked or redirected in
+that cycle, and send no pick or redirect while their ``simd<n>_live`` is low.
+The L2 partner must answer each line request with two 32-byte beats in
+request order, and drop every outstanding request while ``l2_live`` is low.
+The unit keeps at most four requests outstanding. Software that writes new
+code must issue an invalidate-all before the redirect that reaches the code.
 
 Hand-off
 --------
@@ -219,8 +223,8 @@ Known limitations
 - The assumed VDD bumps at x = 462.5 um lie outside the 456.192 um outline.
 - A reset pin that changes within the setup and hold window of its
   synchronizer's first flop can be seen one edge later than the "Interface"
-  document states. The chip should change the reset pins away from the
-  clock edge, or the L2 partner should allow for one more edge.
+  document states. The SIMDs and L2 follow ``simd<n>_live`` and ``l2_live``,
+  which report the edge that the unit used.
 - The reset path from the top's reset flops through each partition to the
   SIMD outputs failed by up to 120.0 ps in top run 4, and its fix has not
   been placed in a recorded run yet.

@@ -29,12 +29,14 @@ port                          dir  width  clock       function
 ``simd<n>_redirect_valid``    in   1      clk_core    redirect strobe
 ``simd<n>_redirect_wave``     in   4      clk_core    wave to redirect
 ``simd<n>_redirect_pc``       in   48     clk_core    new PC; bits 1:0 are ignored
+``simd<n>_live``              out  1      clk_core    partition accepts picks and redirects
 ``l2_req_valid``              out  1      clk_core    line request valid
 ``l2_req_ready``              in   1      clk_core    line request ready
 ``l2_req_addr``               out  48     clk_core    line address, bits 5:0 zero
 ``l2_ret_valid``              in   1      clk_core    return beat valid
 ``l2_ret_ready``              out  1      clk_core    return beat ready
 ``l2_ret_data``               in   256    clk_core    return beat
+``l2_live``                   out  1      clk_core    requests are live
 ``ring_in_valid``             in   1      clk_ring    frame valid
 ``ring_in_data``              in   48     clk_ring    frame
 ``ring_out_valid``            out  1      clk_ring    frame valid
@@ -53,23 +55,52 @@ SIMD interface
 Pick
 ~~~~
 
-``simd<n>_pick`` has one bit for each wave, and no bit set means no pick. A
-pick is accepted when exactly one bit is set, that wave is below ``WAVES`` and
-its ``op_avail`` bit is set in the same cycle. Any other nonzero pick is
-ignored and counts once in ``STAT_BAD_PICKS<n>``.
+``simd<n>_pick`` has one bit for each wave, and no bit set means no pick. The
+SIMD scheduler picks from the previous cycle's ``op_avail``. It may pick wave
+``w`` in cycle ``t`` only if all of these hold:
+
+- ``simd<n>_live`` is high in cycle ``t``;
+- ``op_avail[w]`` was high in cycle ``t - 1``;
+- the SIMD neither picked nor redirected wave ``w`` in cycle ``t - 1``.
+
+While the SIMD keeps to this rule, every pick is accepted.
+
+Wave ``w`` has a queued op in cycle ``t`` when an op of ``w`` was written to
+its queue by the end of cycle ``t - 1`` and no pick accepted before cycle
+``t`` has claimed it. A redirect of ``w`` in cycle ``t - 1`` removes every op
+of ``w`` from its queue (Redirect).
+
+A pick in cycle ``t`` is accepted when all of these hold:
+
+- exactly one bit is set, and that wave ``w`` is below ``WAVES``;
+- ``simd<n>_live`` is high in cycle ``t``;
+- wave ``w`` has a queued op in cycle ``t``;
+- at most three ops of picks accepted before cycle ``t - 1`` had not
+  transferred on ``op_*`` by the end of cycle ``t - 1``.
+
+Any other nonzero pick is ignored and counts once in ``STAT_BAD_PICKS<n>``.
+The last condition never holds back a pick made by the scheduler rule. It
+keeps a SIMD that breaks the rule from overflowing the output buffer, which
+holds five ops.
 
 ``op_avail[w]`` is a register. It is high in cycle ``t + 1`` exactly when
-both of these hold at the end of cycle ``t``:
+both of these hold:
 
-- wave ``w`` has at least one op written to its queue that no pick accepted
-  up to cycle ``t`` has claimed;
-- at most two of the ops of picks accepted up to cycle ``t - 1`` have not
-  transferred on ``op_*``.
+- wave ``w`` has a queued op in cycle ``t + 1``;
+- at most two of the ops of picks accepted up to cycle ``t - 1`` had not
+  transferred on ``op_*`` by the end of cycle ``t``.
 
-There is one exception: in the cycle after an ignored pick that named wave
-``w`` while its bit was high, the bit can stay low. A scheduler that picks only
-waves whose bit is set therefore never picks an empty queue, and the picks in
-flight always fit the output buffer. A wave has at most eight ops in its
+There is one exception: in the cycle after an ignored pick with more than one
+bit set, one of them ``w``, ``op_avail[w]`` can be low although both hold.
+
+``op_avail`` in cycle ``t + 1`` is computed before three picks are known:
+those of cycles ``t`` and ``t + 1``, and the pick in cycle ``t + 2`` that uses
+it. Its second term leaves room in the output buffer for all three, so a
+scheduler that keeps to the rule never fills the buffer, however long
+``op_ready`` stays low. With ``op_ready`` held high and one pick in every
+cycle, that term stays true and the partition delivers one op per cycle. The
+scheduler needs queued ops of at least two waves for this, because it cannot
+pick one wave in two cycles in a row. A wave has at most eight ops in its
 queue. Ops picked before a core reset are lost.
 
 Ops of one wave are delivered in program order. Each accepted pick returns
@@ -106,11 +137,32 @@ Ops picked before a redirect are delivered. A pick and a redirect of the same
 wave in the same cycle return the op from before the redirect. The first op
 of the new path can be picked no earlier than its ``op_avail`` bit allows.
 
+An invalidate-all (``COMMAND``, Registers) marks every wave of every
+partition. The next redirect of a marked wave is handled as in the second
+case above even when it would resume, so the wave drops its window and
+fetched lines and fetches from the new PC. That redirect clears the mark.
+Every wave is marked by the time the cache holds new lookups for the
+invalidate-all, so the lines that a marked wave fetches after the redirect are
+looked up after the cache is cleared. This is how new code written behind a
+branch, or a new program loaded directly after the last branch of the old
+one, reaches a wave.
+
 The SIMD sends a branch's redirect only after it has received the branch op.
 A redirect naming a wave at or above ``WAVES`` is ignored.
 
 Decoding of a wave stops after its branch op until the redirect arrives. No
 op after a branch is delivered before the branch's redirect.
+
+Live
+~~~~
+
+``simd<n>_live`` is driven by registers. It is high exactly in the cycles in
+which partition ``n`` accepts a redirect, that is while the core is live, the
+partition is enabled in ``ENABLE`` and it has left its own reset (Resets). The
+SIMD sends no redirect and no pick while it is low. A redirect or pick sent
+while it is low is ignored and is not counted. After a reset, or after its
+partition is enabled again, the SIMD starts its waves with redirects in the
+first cycle in which ``simd<n>_live`` is high or later.
 
 L2 interface
 ------------
@@ -125,6 +177,13 @@ channel. Each request is answered by two beats, bytes 0 to 31 of the line
 first, and returns come in request order. L2 may leave idle cycles between
 beats and between returns. ``l2_ret_ready`` can stay low between two beats
 while the unit writes a completed line into the cache.
+
+``l2_live`` is driven by registers. It falls at edge ``E2`` of a core reset
+and rises in the first live cycle (Resets). While it is low, L2 must drop
+every outstanding request and return nothing for it, and the unit completes
+no handshake on ``l2_req_*`` or ``l2_ret_*``. L2 takes the reset from
+``l2_live`` and not from its own view of ``rst_core_n``, whose synchronizer
+can see the pin one edge earlier or later than the unit does.
 
 Register ring
 -------------
@@ -177,18 +236,23 @@ Bits not listed read 0 and ignore writes. The fetch-ahead depth is the number
 of 32-byte lines each wave keeps fetched or requested ahead of its window.
 
 A disabled partition is held as if in reset: it accepts no pick or redirect,
-its ``op_avail`` and ``op_valid`` are low and it sends no request. Its
-``STAT_OPS<n>`` and ``STAT_BAD_PICKS<n>`` read 0. When it is enabled again it
-stays in reset until the cache has answered every request it sent before it
-was disabled, and then starts with every wave idle. That cycle is not visible
-at the ports, and a redirect sent to the partition before it is ignored. Picks while a partition is in reset or disabled
-are not counted.
+its ``simd<n>_live``, ``op_avail`` and ``op_valid`` are low and it sends no
+request. Its ``STAT_OPS<n>`` and ``STAT_BAD_PICKS<n>`` read 0. When it is
+enabled again it stays in reset until the cache has answered every request it
+sent before it was disabled, and then starts with every wave idle.
+``simd<n>_live`` rises in that cycle, and a redirect sent to the partition
+before it is ignored. Picks while a partition is in reset or disabled are not
+counted.
 
-Writing 1 to ``COMMAND`` bit 0 invalidates the whole cache. New lookups are
-held until no miss is outstanding, then every line is made invalid, and
-lookups resume. Two writes carry two requests, however close together. Requests are
-carried at least 6 ring cycles apart, up to 15 can wait, and further ones
-merge with the last waiting one.
+Writing 1 to ``COMMAND`` bit 0 invalidates the whole cache and marks every
+wave (Redirect). New lookups are held until no miss is outstanding, then every
+line is made invalid, and lookups resume. When no earlier request waits, the
+lookups are held and the waves marked at most two core cycles later than a
+configuration write in the same place would reach the core, that is at most 6
+ring cycles and 6 core cycles after the frame leaves the node. Two writes
+carry two requests, however close together. Requests are carried at least 6
+ring cycles apart, up to 15 can wait, and further ones merge with the last
+waiting one.
 
 Resets
 ------
@@ -202,22 +266,26 @@ Core reset
 ~~~~~~~~~~
 
 Let the pin ``rst_core_n`` fall between edges ``E0`` and ``E1`` of
-``clk_core``. From edge ``E2`` on, ``op_avail``, ``op_valid``,
-``l2_req_valid`` and ``l2_ret_ready`` are low and every pick, redirect, L2
-request handshake and return beat is ignored. L2 must drop every request
-accepted at ``E2`` or before and return nothing more for them.
+``clk_core``. From edge ``E2`` on, ``simd<n>_live``, ``op_avail``,
+``op_valid``, ``l2_live``, ``l2_req_valid`` and ``l2_ret_ready`` are low and
+every pick, redirect, L2 request handshake and return beat is ignored. L2 must
+drop every request accepted at ``E2`` or before and return nothing more for
+them, which it can take from ``l2_live``.
 
 After the pin rises, the core takes its whole configuration from the ring
 domain and then goes live. The first live cycle is the first cycle in which
-``l2_ret_ready`` is high. A redirect in that cycle is accepted and one in the
-cycle before it is ignored. No pick can be accepted in either cycle, because
-no op is available yet. A pick in the first live cycle counts in
-``STAT_BAD_PICKS<n>`` and one in the cycle before it is not counted. The core goes live only while ``clk_ring``
-runs. After a core reset every wave is idle and the cache is empty.
+``l2_live`` is high. ``l2_ret_ready`` is high in that cycle, and
+``simd<n>_live`` rises in it for every enabled partition. A redirect in that
+cycle is accepted and one in the cycle before it is ignored. No pick can be
+accepted in either cycle, because no op is available yet. A pick in the first
+live cycle counts in ``STAT_BAD_PICKS<n>`` and one in the cycle before it is
+not counted. The core goes live only while ``clk_ring`` runs. After a core
+reset every wave is idle and the cache is empty.
 
 Configuration written over the ring during a core reset is kept and used when
-the core goes live. An invalidate-all written during a core reset has no
-effect, because the cache is empty after reset.
+the core goes live. An invalidate-all written during a core reset, or before
+the core goes live after it, has no effect, because the cache is empty and
+every wave idle.
 
 Ring reset
 ~~~~~~~~~~
@@ -232,17 +300,29 @@ released, two edges after the pin rises. Commands waiting in the ring domain
 are lost, and the status registers read 0 until the first snapshot after the
 reset.
 
+A ring reset alone never invalidates the cache, never marks a wave and never
+gives the core a mix of two copies. A copy that is on its way to the core when
+the ring reset asserts is taken whole or not at all, and an invalidate-all
+that it carries acts once or is lost.
+
 Clock domains
 -------------
 
 ``clk_core`` and ``clk_ring`` are asynchronous. Configuration crosses as a
-held copy of the whole register set with a request and acknowledge handshake,
-so the core always sees a set that was complete in the ring domain. While any
-register has been written since the last copy, a new copy is sent as soon as
-the handshake is idle, so a write made during a transfer is carried by the
-next one. The invalidate-all command crosses as a toggle in that copy, so a
-later write cannot merge it away. Status crosses the other way in the same
-manner.
+held copy of the whole register set with a four-phase request and acknowledge
+handshake, whose reset state is idle. The copy's data flops have no reset and
+are loaded only while the handshake is idle, so the core always sees a set
+that was complete in the ring domain, and a ring reset cannot change the copy
+while the core samples it. While any register has been written since the last
+copy, a new copy is sent as soon as the handshake is idle, so a write made
+during a transfer is carried by the next one.
+
+The invalidate-all command travels as one bit of a copy. Each copy carries at
+most one command, and the core acts on it once, two cycles after it first sees
+the copy's request, unless that is the first copy after a core reset. A later
+write cannot merge a command away, and the handshake's reset state carries
+none, so a ring reset cannot create one. Status crosses the other way with a
+handshake of its own.
 
 Meeting requests
 ----------------
@@ -266,9 +346,16 @@ invalidate-all during misses                  lookups stop, outstanding misses c
 ring write during a transfer                  carried by the next copy; the order of writes to
                                               one register is kept
 ring write during a core reset                kept, applied when the core goes live
+ring reset while a copy is carried            the core takes the copy whole or not at all; its
+                                              command acts once or is lost
+invalidate-all and a redirect to the next PC  the redirect is a full one if it comes after the
+of a wave stopped at a branch                 wave was marked; the wave fetches its lines again
+                                              and they are looked up after the clear
+pick of a wave picked or redirected in the    accepted only if the wave still has a queued op
+previous cycle                                and the output buffer has room (Pick)
 same-address read and write of a two-port     never issued: a fetch-buffer slot is read only
-SRAM                                          after its fill, an op queue entry only after its
-                                              write has been announced in ``op_avail``
+SRAM                                          after its fill, an op queue entry only in a cycle
+                                              after its write
 ============================================  ================================================
 
 Partition ports
@@ -298,6 +385,7 @@ port                  dir  width  function
 ``fill_ret_tag``      in   6      tag of the request
 ``fill_ret_data``     in   256    the 32-byte line
 ``cfg_depth``         in   2      fetch-ahead depth minus one
+``cfg_invalidate``    in   1      invalidate-all, one-cycle pulse
 ``stat_ops``          out  32     ops delivered
 ``stat_bad_picks``    out  16     ignored picks
 ``scan_en``           in   1      scan shift enable
@@ -309,6 +397,14 @@ port                  dir  width  function
 is asserted, while the core has not received its configuration and while the
 partition is disabled. The partition's outputs to the SIMD are forced low in
 every cycle in which ``rst_core_n`` is low, so they go idle at the edge at
-which the reset asserts. A request transfers when ``fill_req_valid`` and
-``fill_req_ready`` are both high. Every return is accepted. Returns to one
-partition can come in any order.
+which the reset asserts. The top drives ``simd<n>_live`` from the same
+signal. A request transfers when ``fill_req_valid`` and ``fill_req_ready`` are
+both high. Every return is accepted. Returns to one partition can come in any
+order.
+
+``cfg_invalidate`` comes from a register of the top and is high for one cycle
+when an invalidate-all reaches the core, in the cycle before the cache holds
+new lookups. If it is high in cycle ``t``, every wave is marked at the end of
+``t``, and a redirect at ``simd_redirect_*`` in cycle ``t`` or later is the
+first to see the mark. A partition in reset ignores it, because its waves are
+idle.

@@ -130,13 +130,23 @@ Pick
    The pick bit of a wave selects that wave's head pointer through a 12-input
    one-hot AND-OR, which drives the queue read address in the same cycle. The
    read data is registered, then loaded into the output register, so the op
-   leaves two cycles after its pick when ``op_ready`` is high. The output
-   buffer holds four ops, the output register and three spares. Whether a
-   pick is legal (one bit, of a wave whose ``op_avail`` bit is set) gates
-   only the read enable, not the address, and an ignored pick is counted in
-   the next cycle. ``op_avail`` follows the rule in the "Interface"
-   document (Pick), which leaves room in the output buffer for every pick in
-   flight.
+   leaves two cycles after its pick when ``op_ready`` is high. Whether a
+   pick is accepted (one bit, a queued op of that wave, room in the output
+   buffer, a live partition) gates only the read enable, not the address.
+   The wave and room terms come from registers early in the cycle, so each
+   late pick bit meets one AND gate ahead of the single-bit check. An ignored
+   pick is counted in the next cycle.
+
+   The SIMD picks from the previous cycle's ``op_avail`` (the "Interface"
+   document, Pick). ``op_avail`` is written at the end of cycle ``t`` from the
+   picks up to ``t - 1`` and serves the picks of cycle ``t + 2``, so the picks
+   of ``t``, ``t + 1`` and ``t + 2`` are not in it. It stays high while at
+   most two ops are left after the edge, so the output buffer holds
+   2 + 3 = 5 ops, the output register and four spares. The acceptance check
+   allows a pick while at most three ops of picks before the previous cycle
+   are left after the last edge. A pick by the rule always meets it, and it
+   stops a SIMD that breaks the rule from overwriting a spare. It leaves out
+   the previous cycle's pick, so that no pick pin reaches its register.
 
 The room rule charges the wave in the loop three more ops, and its ops are
 released only after their pick, so one wave alone reaches at most 0.667 ops
@@ -148,14 +158,19 @@ Redirect
 A redirect clears the wave's queue, its charged ops and any expansion of that
 wave in the cycle in which it arrives, straight from the pins. In the next
 cycle, from registers, it either resumes or flushes the wave. It resumes when
-the wave is stopped at a branch, its queue was empty at the redirect and the
-PC equals the line and dword at the wave's pointer. Then the window and the
-fetched lines are kept. Any other redirect of wave ``w`` sets its PC and fetch
-address, empties its window, frees its filled fetch-buffer slots and marks its
-pending slots to drop their returns. A slot that waits for a dropped return
-stays busy until the return arrives, so a stale line is never written into a
-reused slot. A pick in the redirect cycle has already started its read and
-returns the op from before the redirect.
+the wave is stopped at a branch, is not marked by an invalidate-all, its queue
+was empty at the redirect and the PC equals the line and dword at the wave's
+pointer. Then the window and the fetched lines are kept. Any other redirect of
+wave ``w`` sets its PC and fetch address, empties its window, frees its filled
+fetch-buffer slots and marks its pending slots to drop their returns. A slot
+that waits for a dropped return stays busy until the return arrives, so a
+stale line is never written into a reused slot. A pick in the redirect cycle
+has already started its read and returns the op from before the redirect.
+
+The pulse ``cfg_invalidate`` marks every wave at the edge at which the cache
+starts to hold new lookups for an invalidate-all. Every redirect clears its
+wave's mark, so the first redirect of a wave after an invalidate-all flushes
+it even when it is sequential, and its lines are looked up after the clear.
 
 Top
 ---
@@ -208,10 +223,14 @@ Register ring
 The ring node passes every 48-bit frame from ``ring_in`` to ``ring_out`` one
 ``clk_ring`` cycle later and serves the frames addressed to it. The
 ring-domain registers are the master copy. The whole set crosses into the core
-as a held shadow with a request and acknowledge handshake, commands cross as
-toggles, and status returns the same way into a ring-domain snapshot. The frame
-format, register map and handshake times are in the "Interface" document
-(Register ring, Registers).
+as a held shadow with a four-phase request and acknowledge handshake, an
+invalidate-all crosses as one bit of that shadow, and status returns the same
+way into a ring-domain snapshot. The shadow's data flops have no reset and
+load only while the handshake is idle, so a ring reset alone neither changes
+a copy under capture nor leaves a command behind. Each node lowers a nonzero
+hop count by one and serves the frame that arrives with a count of 1. The
+frame format, register map and handshake times are in the "Interface"
+document (Register ring, Registers).
 
 Resets
 ------
@@ -227,7 +246,9 @@ re-enable hold, without a register. The partition forces its SIMD outputs low
 while its ``rst_core_n`` is low, so they go idle at the edge at which the
 synchronized reset asserts. This forms a path from the top's reset flops
 through the partition to the SIMD output pins, which is the tightest of the
-unit (see Reset path).
+unit (see Reset path). The same signal drives the top's output
+``simd<n>_live``, and ``l2_live`` is the cache's reset, the synchronized core
+reset with the configuration flag. Both are functions of registers only.
 
 The cache reports for each partition whether it still holds one of that
 partition's requests (in its input register, the compare stage, a park entry
@@ -464,12 +485,77 @@ The Python reference model turns a program image into each wave's expected op
 stream and counts fetched bytes and the instruction mix. The self-checking
 testbench ``ifu_tb`` drives all four SIMD ports, an L2 model and the ring, and
 checks every op, its cycle, ``op_avail``, the L2 rules and every ring frame.
-It has twelve runs, which the "Design review" document maps to the cases they
+It has the runs that the "Design review" document maps to the cases they
 cover. The workload run keeps every partition picking on cache hits and
 prints ``FIGURE ops_per_cycle`` and ``FIGURE bytes_per_op`` over the
 steady-state window. The target is 4.0 ops per cycle, and the limit of 3.96
 allows only for the window's edges. The cache protocol is model-checked in
 Murphi (``make model``).
+
+Directed runs
+~~~~~~~~~~~~~
+
+Every run uses a SIMD model whose scheduler picks from the previous cycle's
+``op_avail``, leaves out the waves it picked or redirected in that cycle and
+sends nothing while its ``simd<n>_live`` is low. Its L2 model drops every
+outstanding request while ``l2_live`` is low, and the ring monitor checks the
+hop count of every frame at ``ring_out``. Sign-off allows twelve runs, so the
+cases of rows DR-24 to DR-28 of the "Design review" document are added to
+the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 42 32
+
+   * - run
+     - row
+     - stimulus
+     - check
+   * - ``+test=backpressure``
+     - DR-24
+     - Picks by the rule whenever the scheduler can, while ``op_ready`` is
+       low for 1 to 40 cycles. Wave 5 with one op, seen available in two
+       cycles. A wave picked in two cycles in a row, picks of drained waves
+       and picks past the buffer room.
+     - Every pick by the rule is accepted. Every other pick is accepted or
+       ignored as the Pick rule states and counted in
+       ``STAT_BAD_PICKS<n>``. No op is lost or repeated.
+   * - ``+test=workload``
+     - DR-24
+     - The sustained workload with the scheduler above.
+     - ``FIGURE ops_per_cycle`` at least 3.96.
+   * - ``+test=core_reset``
+     - DR-25
+     - A core reset with L2 requests outstanding. Each SIMD redirects a wave
+       in the first cycle in which its live bit is high, and in the cycle
+       before it.
+     - The first redirect is ignored and the second starts the wave, which
+       delivers its ops. ``l2_live`` falls at ``E2`` and rises in the first
+       cycle with ``l2_ret_ready`` high, and no return is given for a dropped
+       request.
+   * - ``+test=ring``
+     - DR-25, DR-28
+     - A partition disabled and enabled again with a return outstanding.
+       Frames with hop 1, 2 and 3 through two nodes, the second being the
+       unit again, with ``ring_out`` fed back into ``ring_in``.
+     - Each live bit is checked in every cycle. Each node serves only its own
+       frames, and every frame leaves with its hop count one lower, or 0
+       unchanged.
+   * - ``+test=invalidate``
+     - DR-26
+     - A wave stopped at a branch, with the next line in its window and later
+       lines fetched. New code is written behind the branch, ``COMMAND``
+       invalidates, and the sequential redirect follows after the stated
+       time. A new program loaded directly behind a final branch, the same
+       way.
+     - Each wave runs the new bytes, and its lines reach L2 again.
+   * - ``+test=ring_reset``
+     - DR-27
+     - A ring reset alone after a ``DEPTH`` write, after an invalidate-all,
+       and in each ring cycle of a copy that carries a ``DEPTH`` write.
+     - No invalidate follows: a lookup of a cached line hits with no L2
+       request. Waves keep fetching at the depth last received until the
+       reset values arrive.
 
 ``signoff`` judges each level with its own configuration. The locked limits
 hold the periods, uncertainties, top port budgets, cell counts, IR-drop
@@ -622,7 +708,8 @@ Port budgets
 
 Port budgets count from the mean clock arrival at each level's registers.
 Every port is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
-At the top the budgets are the requirements'.
+At the top the budgets are the requirements'. ``simd<n>_live`` and
+``l2_live`` take those of the other outputs of their interface.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +721,8 @@ At the top the budgets are the requirements'.
    * - ``simd<n>_pick``, ``simd<n>_op_ready``
      - in
      - 765 ps
-   * - ``simd<n>_op_avail``, ``_op_valid``, ``_op_wave``, ``_op_data``
+   * - ``simd<n>_op_avail``, ``_op_valid``, ``_op_wave``, ``_op_data``,
+       ``simd<n>_live``
      - out
      - 765 ps
    * - ``simd<n>_redirect_*``
@@ -643,7 +731,7 @@ At the top the budgets are the requirements'.
    * - ``l2_req_ready``, ``l2_ret_valid``, ``l2_ret_data``
      - in
      - 530 ps
-   * - ``l2_req_valid``, ``l2_req_addr``, ``l2_ret_ready``
+   * - ``l2_req_valid``, ``l2_req_addr``, ``l2_ret_ready``, ``l2_live``
      - out
      - 590 ps
    * - ``ring_*``
@@ -687,7 +775,8 @@ configuration carry these budgets.
      - in
      - 500 ps
      - top budget and 30 ps (estimate)
-   * - ``fill_ret_*``, ``fill_req_ready``, ``cfg_depth``
+   * - ``fill_ret_*``, ``fill_req_ready``, ``cfg_depth``,
+       ``cfg_invalidate``
      - in
      - 500 ps
      - a top register and up to 250 um of wire along the band

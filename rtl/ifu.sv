@@ -13,6 +13,7 @@ module ifu (
   input  logic         simd0_redirect_valid,
   input  logic [3:0]   simd0_redirect_wave,
   input  logic [47:0]  simd0_redirect_pc,
+  output logic         simd0_live,
 
   input  logic [15:0]  simd1_pick,
   output logic [15:0]  simd1_op_avail,
@@ -23,6 +24,7 @@ module ifu (
   input  logic         simd1_redirect_valid,
   input  logic [3:0]   simd1_redirect_wave,
   input  logic [47:0]  simd1_redirect_pc,
+  output logic         simd1_live,
 
   input  logic [15:0]  simd2_pick,
   output logic [15:0]  simd2_op_avail,
@@ -33,6 +35,7 @@ module ifu (
   input  logic         simd2_redirect_valid,
   input  logic [3:0]   simd2_redirect_wave,
   input  logic [47:0]  simd2_redirect_pc,
+  output logic         simd2_live,
 
   input  logic [15:0]  simd3_pick,
   output logic [15:0]  simd3_op_avail,
@@ -43,6 +46,7 @@ module ifu (
   input  logic         simd3_redirect_valid,
   input  logic [3:0]   simd3_redirect_wave,
   input  logic [47:0]  simd3_redirect_pc,
+  output logic         simd3_live,
 
   output logic         l2_req_valid,
   input  logic         l2_req_ready,
@@ -50,6 +54,7 @@ module ifu (
   input  logic         l2_ret_valid,
   output logic         l2_ret_ready,
   input  logic [255:0] l2_ret_data,
+  output logic         l2_live,
 
   input  logic         ring_in_valid,
   input  logic [47:0]  ring_in_data,
@@ -106,6 +111,15 @@ module ifu (
     part_live_q <= {4{cfg_loaded}} & cfg_enable & part_enabled_next;
   end
 
+  // live outputs
+  // each is the reset of the logic that it announces, so the SIMDs and L2 see the
+  // edges that the unit uses rather than their own view of the asynchronous pin
+  assign simd0_live = part_reset_n[0];
+  assign simd1_live = part_reset_n[1];
+  assign simd2_live = part_reset_n[2];
+  assign simd3_live = part_reset_n[3];
+  assign l2_live = core_live;
+
   // partitions
   logic [3:0]        fill_req_valid;
   logic [3:0]        fill_req_ready;
@@ -116,6 +130,7 @@ module ifu (
   logic [3:0][255:0] fill_ret_data;
   logic [3:0][31:0]  stat_ops;
   logic [3:0][15:0]  stat_bad_picks;
+  logic              invalidate;
 
   ifu_part u_part0 (
     .clk_core            (clk_core),
@@ -137,6 +152,7 @@ module ifu (
     .fill_ret_tag        (fill_ret_tag[0]),
     .fill_ret_data       (fill_ret_data[0]),
     .cfg_depth           (cfg_depth),
+    .cfg_invalidate      (invalidate),
     .stat_ops            (stat_ops[0]),
     .stat_bad_picks      (stat_bad_picks[0]),
     .scan_en             (scan_en),
@@ -164,6 +180,7 @@ module ifu (
     .fill_ret_tag        (fill_ret_tag[1]),
     .fill_ret_data       (fill_ret_data[1]),
     .cfg_depth           (cfg_depth),
+    .cfg_invalidate      (invalidate),
     .stat_ops            (stat_ops[1]),
     .stat_bad_picks      (stat_bad_picks[1]),
     .scan_en             (scan_en),
@@ -191,6 +208,7 @@ module ifu (
     .fill_ret_tag        (fill_ret_tag[2]),
     .fill_ret_data       (fill_ret_data[2]),
     .cfg_depth           (cfg_depth),
+    .cfg_invalidate      (invalidate),
     .stat_ops            (stat_ops[2]),
     .stat_bad_picks      (stat_bad_picks[2]),
     .scan_en             (scan_en),
@@ -218,6 +236,7 @@ module ifu (
     .fill_ret_tag        (fill_ret_tag[3]),
     .fill_ret_data       (fill_ret_data[3]),
     .cfg_depth           (cfg_depth),
+    .cfg_invalidate      (invalidate),
     .stat_ops            (stat_ops[3]),
     .stat_bad_picks      (stat_bad_picks[3]),
     .scan_en             (scan_en),
@@ -226,7 +245,6 @@ module ifu (
   );
 
   // cache
-  logic        invalidate;
   logic        invalidate_busy;
   logic [31:0] stat_misses;
 

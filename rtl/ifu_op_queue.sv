@@ -21,7 +21,7 @@ module ifu_op_queue
 
   localparam int ENTRY_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = ENTRY_BITS + 1;
-  localparam int SPARES = 3;
+  localparam int SPARES = 4;
 
   logic [WAVES-1:0][ENTRY_BITS-1:0] head_q;
   logic [WAVES-1:0][ENTRY_BITS-1:0] head;
@@ -30,6 +30,8 @@ module ifu_op_queue
   logic [WAVES-1:0][COUNT_BITS-1:0] count;
   logic [WAVES-1:0]                 avail_q;
   logic [WAVES-1:0]                 avail;
+  logic [WAVES-1:0]                 queued;
+  logic                             room_q;
 
   logic [WAVES-1:0]                 claim_q;
   logic [WAVES-1:0]                 claimed;
@@ -43,7 +45,7 @@ module ifu_op_queue
   logic                             out_valid;
   logic [SPARES-1:0][WAVE_BITS-1:0] spare_wave;
   logic [SPARES-1:0][OP_BITS-1:0]   spare_data;
-  logic [1:0]                       spare_count;
+  logic [2:0]                       spare_count;
   logic [1:0]                       spare_read;
   logic [1:0]                       spare_write;
 
@@ -58,13 +60,16 @@ module ifu_op_queue
   // late pick address
   // Only the one-hot AND-OR lies between the pick pin and the read address,
   // because the pick arrives 765 ps into the cycle. The read enable also needs
-  // op_avail and a single pick bit, so no pick can read the entry being written.
+  // a queued op, buffer room and a single pick bit. The first two come from
+  // registers early in the cycle, and a queued op is never the entry being written.
+  logic [WAVES-1:0]      pick_open;
   logic [WAVES-1:0]      pick_hit;
   logic [ENTRY_BITS-1:0] read_entry;
   logic [WAVE_BITS-1:0]  read_wave;
   logic                  read_enable;
 
-  assign pick_hit = pick[WAVES-1:0] & avail;
+  assign pick_open = queued & {WAVES{room_q & rst_n}};
+  assign pick_hit = pick[WAVES-1:0] & pick_open;
 
   always_comb begin
     read_entry = '0;
@@ -158,19 +163,32 @@ module ifu_op_queue
   assign read_pending = hit_any_q & single_q;
 
   // output buffer room
-  // Allow picks only while at most two ops remain in the buffer after this
-  // edge, which leaves room for the read in flight and one more pick.
+  // op_avail allows picks only while at most two ops remain after this edge,
+  // because the scheduler uses it a cycle late and three picks can follow
+  // unseen. room_q allows the next cycle's pick while at most three remain,
+  // leaving out this cycle's pick so that no pick pin reaches it. Only a pick
+  // against the scheduler's rule is refused for room.
   logic [2:0] occupancy;
+  logic [2:0] left;
   logic       head_free;
   logic       room_next;
 
-  assign occupancy = {2'b00, out_valid} + {1'b0, spare_count} + {2'b00, read_pending};
+  assign occupancy = {2'b00, out_valid} + spare_count + {2'b00, read_pending};
+  assign left = occupancy - {2'b00, out_valid & op_ready};
   assign head_free = ~out_valid | op_ready;
-  assign room_next = (out_valid & op_ready) ? (occupancy <= 3'd3) : (occupancy <= 3'd2);
+  assign room_next = (left <= 3'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q <= 1'b1;
+    end else begin
+      room_q <= (left <= 3'd3);
+    end
+  end
 
   // per-wave pointers, counts and op_avail
-  // op_avail counts any pick of an available wave as a claim, legal or not,
-  // to keep pick_many off this path. It can stay low one extra cycle after an
+  // op_avail counts any pick of a queued wave as a claim, legal or not, to
+  // keep pick_many off this path. It can stay low one extra cycle after an
   // ignored pick with several bits set.
   logic [WAVES-1:0] kept_nonzero;
   logic [WAVES-1:0] taken_nonzero;
@@ -179,7 +197,8 @@ module ifu_op_queue
     for (int w = 0; w < WAVES; w++) begin
       head[w] = head_q[w] + ENTRY_BITS'(claimed[w]);
       count[w] = count_q[w] - COUNT_BITS'(claimed[w]);
-      kept_nonzero[w] = (count[w] != '0) | write_hit[w];
+      queued[w] = (count[w] != '0);
+      kept_nonzero[w] = queued[w] | write_hit[w];
       taken_nonzero[w] = (count[w] > COUNT_BITS'(1)) | ((count[w] == COUNT_BITS'(1)) & write_hit[w]);
     end
   end
@@ -217,7 +236,7 @@ module ifu_op_queue
   logic spare_push;
   logic spare_pop;
 
-  assign spare_empty = (spare_count == 2'd0);
+  assign spare_empty = (spare_count == 3'd0);
   assign spare_push = read_pending & ~(head_free & spare_empty);
   assign spare_pop = head_free & ~spare_empty;
 
@@ -250,12 +269,12 @@ module ifu_op_queue
       spare_read <= '0;
       spare_write <= '0;
     end else begin
-      spare_count <= spare_count + 2'(spare_push) - 2'(spare_pop);
+      spare_count <= spare_count + 3'(spare_push) - 3'(spare_pop);
       if (spare_pop) begin
-        spare_read <= (spare_read == 2'(SPARES - 1)) ? 2'd0 : spare_read + 2'd1;
+        spare_read <= spare_read + 2'd1;
       end
       if (spare_push) begin
-        spare_write <= (spare_write == 2'(SPARES - 1)) ? 2'd0 : spare_write + 2'd1;
+        spare_write <= spare_write + 2'd1;
       end
     end
   end

@@ -23,6 +23,7 @@ module ifu_part
   input  logic [5:0]    fill_ret_tag,
   input  logic [255:0]  fill_ret_data,
   input  logic [1:0]    cfg_depth,
+  input  logic          cfg_invalidate,
   output logic [31:0]   stat_ops,
   output logic [15:0]   stat_bad_picks
 );
@@ -89,6 +90,7 @@ module ifu_part
     .rst_n          (rst_core_n),
     .scan_en        (scan_en),
     .cfg_depth      (depth_q),
+    .invalidate     (cfg_invalidate),
     .redirect_valid (simd_redirect_valid),
     .redirect_wave  (simd_redirect_wave),
     .redirect_pc    (simd_redirect_pc[47:2]),

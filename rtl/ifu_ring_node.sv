@@ -77,9 +77,7 @@ module ifu_ring_node
   logic       config_ack_sync;
   logic       loaded_sync;
   logic       config_dirty;
-  logic       first_copy;
   logic [3:0] commands_pending;
-  logic       command_toggle;
   logic       config_idle;
   logic       config_start;
   logic       command_taken;
@@ -95,9 +93,7 @@ module ifu_ring_node
   assign config_idle = !config_request && config_request_low[1] && !config_ack_sync;
   assign config_start = rst_ring_n && config_idle && (config_dirty || commands_pending != 4'd0 || !loaded_sync);
 
-  // the first copy after a ring reset carries the reset toggle, which the core only records,
-  // so a waiting command goes with the next copy
-  assign command_taken = config_start && !first_copy && commands_pending != 4'd0;
+  assign command_taken = config_start && commands_pending != 4'd0;
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
@@ -127,14 +123,6 @@ module ifu_ring_node
     end
   end
 
-  always_ff @(posedge clk_ring) begin
-    if (!rst_ring_n) begin
-      first_copy <= 1'b1;
-    end else if (config_start) begin
-      first_copy <= 1'b0;
-    end
-  end
-
   // each copy carries one invalidate, and writes beyond fifteen waiting ones are merged
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
@@ -146,34 +134,27 @@ module ifu_ring_node
     end
   end
 
-  always_ff @(posedge clk_ring) begin
-    if (!rst_ring_n) begin
-      command_toggle <= 1'b0;
-    end else if (command_taken) begin
-      command_toggle <= !command_toggle;
-    end
-  end
-
   // configuration shadow, held while the core samples it
+  // the shadow has no reset and loads only when the handshake is idle, so a ring reset
+  // cannot change it under a capture. a command is one bit of a copy rather than a toggle,
+  // so the idle reset state leaves no command behind
   logic [1:0] config_shadow_depth;
   logic [3:0] config_shadow_enable;
-  logic       config_shadow_toggle;
-  logic       config_shadow_first_copy;
+  logic       config_shadow_command;
 
   always_ff @(posedge clk_ring) begin
     if (config_start) begin
       config_shadow_depth <= depth;
       config_shadow_enable <= enable;
-      config_shadow_toggle <= command_toggle ^ command_taken;
-      config_shadow_first_copy <= first_copy;
+      config_shadow_command <= command_taken;
     end
   end
 
   // configuration capture, core side
   logic config_request_sync;
-  logic config_toggle;
-  logic config_first_copy;
-  logic toggle_seen;
+  logic config_command;
+  logic request_seen;
+  logic copy_arrived;
   logic commands_armed;
 
   ifu_sync #(.WIDTH(1)) u_config_request_sync (
@@ -194,8 +175,7 @@ module ifu_ring_node
     if (config_request_sync) begin
       cfg_depth <= config_shadow_depth;
       cfg_enable <= config_shadow_enable;
-      config_toggle <= config_shadow_toggle;
-      config_first_copy <= config_shadow_first_copy;
+      config_command <= config_shadow_command;
     end
   end
 
@@ -207,24 +187,25 @@ module ifu_ring_node
     end
   end
 
-  // the first copy after either reset only records the toggle
+  // a copy's command acts once, in the cycle after its capture. the first copy after a core
+  // reset is not acted on, because the cache is empty
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
+      request_seen <= 1'b0;
+      copy_arrived <= 1'b0;
       commands_armed <= 1'b0;
     end else begin
+      request_seen <= config_request_sync;
+      copy_arrived <= config_request_sync && !request_seen;
       commands_armed <= cfg_loaded;
     end
-  end
-
-  always_ff @(posedge clk_core) begin
-    toggle_seen <= config_toggle;
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       invalidate <= 1'b0;
     end else begin
-      invalidate <= commands_armed && !config_first_copy && (config_toggle != toggle_seen);
+      invalidate <= commands_armed && copy_arrived && config_command;
     end
   end
 

@@ -5,6 +5,7 @@ module ifu_wave_state
   input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic [1:0]                    cfg_depth,
+  input  logic                          invalidate,
 
   input  logic                          redirect_valid,
   input  logic [WAVE_BITS-1:0]          redirect_wave,
@@ -39,6 +40,7 @@ module ifu_wave_state
 
   logic [WAVES-1:0]                      active;
   logic [WAVES-1:0]                      stopped;
+  logic [WAVES-1:0]                      marked;
   logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  pc_line;
   logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  fetch_line;
   logic [WAVES-1:0][SLOTS-1:0]           pending;
@@ -70,6 +72,7 @@ module ifu_wave_state
   logic [LINE_ADDR_BITS-1:0] current_line;
   logic [2:0]                current_pointer;
   logic                      current_stopped;
+  logic                      current_marked;
   logic                      resume;
 
   always_comb begin
@@ -101,17 +104,32 @@ module ifu_wave_state
     current_line = '0;
     current_pointer = '0;
     current_stopped = 1'b0;
+    current_marked = 1'b0;
     for (int w = 0; w < WAVES; w++) begin
       redirect_hit[w] = held_valid & (held_wave == WAVE_BITS'(w));
       current_line = current_line | (pc_line[w] & {LINE_ADDR_BITS{held_wave == WAVE_BITS'(w)}});
       current_pointer = current_pointer | (dword_pointer[w] & {3{held_wave == WAVE_BITS'(w)}});
       current_stopped = current_stopped | (stopped[w] & ~crossed[w] & ~advanced[w] & (held_wave == WAVE_BITS'(w)));
+      current_marked = current_marked | (marked[w] & (held_wave == WAVE_BITS'(w)));
     end
   end
 
   assign redirect_line = held_pc[PC_BITS-1:5];
-  assign resume = held_empty & current_stopped & (current_line == redirect_line) &
+  assign resume = held_empty & current_stopped & ~current_marked & (current_line == redirect_line) &
                   (current_pointer == held_pc[4:2]);
+
+  // invalidate-all marks
+  // the window and fetched lines of a stopped wave may hold code that the invalidate
+  // replaced, so its next redirect flushes even when sequential. a pulse in the cycle
+  // in which a redirect is resolved leaves the mark for the next one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marked <= '0;
+    end else begin
+      marked <= (marked & ~redirect_hit) | {WAVES{invalidate}};
+    end
+  end
+
   assign flush = redirect_hit & {WAVES{~resume}};
   assign flush_valid = |flush;
   assign flush_wave = held_wave;

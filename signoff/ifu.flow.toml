@@ -63,9 +63,9 @@ reason = "single-bit handshake levels between clk_ring and clk_core, each into t
 # configuration and status copies, held while the handshake carries them
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.config_shadow_depth", "u_ring.config_shadow_enable", "u_ring.config_shadow_toggle",
-        "u_ring.config_shadow_first_copy", "u_ring.status_shadow_ops", "u_ring.status_shadow_bad_picks",
-        "u_ring.status_shadow_misses", "u_ring.status_shadow_live", "u_ring.status_shadow_busy"]
+from = ["u_ring.config_shadow_depth", "u_ring.config_shadow_enable", "u_ring.config_shadow_command",
+        "u_ring.status_shadow_ops", "u_ring.status_shadow_bad_picks", "u_ring.status_shadow_misses",
+        "u_ring.status_shadow_live", "u_ring.status_shadow_busy"]
 modes = ["func"]
 reason = "held copies, loaded on the far side only while the synchronized request or acknowledge is high"
 
@@ -103,3 +103,9 @@ VSS = [
   ["M9", 400.0, 50.0], ["M9", 400.0, 100.0], ["M9", 400.0, 150.0], ["M9", 400.0, 200.0],
   ["M9", 450.0, 50.0], ["M9", 450.0, 100.0], ["M9", 450.0, 150.0], ["M9", 450.0, 200.0],
 ]
+
+# Live outputs: each SIMD reads its bit with the ops, at the op budget.
+[[timing.port]]
+name = ["simd*_live"]
+modes = ["func"]
+output_ns = [0.0, 0.765]

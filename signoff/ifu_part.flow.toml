@@ -41,7 +41,7 @@ input_ns = [0.0, 0.500]
 
 # Refill, configuration and status: the top's side of paths between registers.
 [[timing.port]]
-name = ["fill_ret_*", "fill_req_ready", "cfg_depth"]
+name = ["fill_ret_*", "fill_req_ready", "cfg_depth", "cfg_invalidate"]
 modes = ["func"]
 input_ns = [0.0, 0.500]
 

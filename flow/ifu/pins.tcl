@@ -65,6 +65,9 @@ foreach inst [$block getInsts] {
     --die [expr { $die_ux - $die_lx }] [expr { $die_uy - $die_ly }] --origin $origin --edges south \
     --rename simd_=simd${n}_ --only-renamed --tcl $script
   source $script
+
+  # the live bit beside the redirect pins, which it qualifies
+  place_along south M5 [expr { $origin + 19.200 }] 0 [list simd${n}_live]
 }
 
 # clocks, resets, scan and ring on the west edge, above the partition row;
@@ -90,7 +93,7 @@ place_along west M4 [expr { $part_top + 35.52 }] 0.288 [concat ring_in_valid [bu
 
 # L2 pins on the north edge over the cache: the return's low half over the
 # west pairs, the request over the tags and the high half over the east pairs
-set l2 [concat [bus l2_ret_data 0 127] l2_ret_valid l2_ret_ready l2_req_valid l2_req_ready \
+set l2 [concat [bus l2_ret_data 0 127] l2_ret_valid l2_ret_ready l2_live l2_req_valid l2_req_ready \
   [bus l2_req_addr 0 47] [bus l2_ret_data 128 255]]
 set sram_west $die_ux
 set sram_east $die_lx

@@ -17,9 +17,9 @@ SRAM_Y_GRID = 0.048
 
 # outline in steps of 1.728 um. The height of 75 steps (480 rows) is the
 # partition row of the top, under its SRAM band. The width is the narrowest
-# that size_outline() finds at or under 48% for the 12-wave netlist: 5,369 um2
-# with scan flops reads 47.9% at 61 steps and 48.9% at 60.
-WIDTH_STEPS = 61
+# that size_outline() finds at or under 48% for the 12-wave netlist: 5,533 um2
+# with scan flops reads 47.5% at 63 steps and 48.4% at 62.
+WIDTH_STEPS = 63
 HEIGHT_STEPS = 75
 WIDTH = round(WIDTH_STEPS * X_GRID, 4)
 HEIGHT = round(HEIGHT_STEPS * X_GRID, 4)
