@@ -3,7 +3,9 @@
 
 Decodes a program image into each wave's expected op stream, following the
 instruction set and op format of the specification, and counts the fetched
-bytes and the instruction mix of the path taken.
+bytes and the instruction mix of the path taken. It also holds the port rules
+that the testbench's SIMD model keeps: which picks are accepted, when a
+redirect resumes a wave and when the live outputs are high.
 """
 
 import argparse
@@ -279,6 +281,132 @@ def run_wave(memory, start_pc, outcomes, depth=2, max_ops=None, redirect_delay=0
             return entries, stats
 
 
+class WaveSlot:
+    """How a partition handles a redirect of one wave.
+
+    A redirect to the next PC of a wave stopped at a branch resumes decoding
+    from the window. An invalidate-all marks the wave, and its next redirect
+    is then a full one, so that code written behind the branch is fetched.
+    """
+
+    def __init__(self):
+        self.running = False
+        self.resume_pc = None
+        self.marked = False
+
+    def start(self, pc):
+        return self.redirect(pc)
+
+    def stop_at_branch(self, next_pc):
+        self.resume_pc = next_pc & ~3 & ADDRESS_MASK
+
+    def invalidate(self):
+        self.marked = True
+
+    def redirect(self, pc, live=True):
+        if not live:
+            return "ignored"
+        pc = pc & ~3 & ADDRESS_MASK
+        action = "resume" if self.running and pc == self.resume_pc and not self.marked else "full"
+        self.running = True
+        self.resume_pc = None
+        self.marked = False
+        return action
+
+
+class PickPort:
+    """Picks, op_avail and the output buffer of one partition, cycle by cycle.
+
+    Call cycle() once per cycle with the pick, the redirected wave, the waves
+    whose op was written to the queue and whether an op transferred. It
+    returns whether the pick was accepted, and op_avail then holds the value
+    for the next cycle.
+    """
+
+    BUFFER_OPS = 5
+
+    def __init__(self, waves=WAVES):
+        self.waves = waves
+        self.queued = [0] * waves
+        self.untransferred = 0
+        self.accepted_before = False
+        self.op_avail = 0
+        self.bad_picks = 0
+
+    def cycle(self, pick, redirect=None, written=(), transferred=False, live=True):
+        if not live:
+            self.__init__(self.waves)
+            return False
+
+        # a pick uses the ops written by the end of the previous cycle, and the buffer room left by the picks
+        # before the previous cycle
+        wave = pick.bit_length() - 1
+        waiting = self.untransferred - (1 if self.accepted_before else 0)
+        accepted = (pick != 0 and pick & (pick - 1) == 0 and wave < self.waves and self.queued[wave] > 0
+                    and waiting <= self.BUFFER_OPS - 2)
+        if pick and not accepted:
+            self.bad_picks += 1
+        if accepted:
+            self.queued[wave] -= 1
+        if redirect is not None:
+            self.queued[redirect] = 0
+        for written_wave in written:
+            if written_wave != redirect:
+                self.queued[written_wave] += 1
+        if transferred:
+            assert self.untransferred > 0
+            self.untransferred -= 1
+
+        # room for the picks of this cycle, the next and the one that uses op_avail
+        room = self.untransferred <= 2
+        if accepted:
+            self.untransferred += 1
+        self.accepted_before = accepted
+        self.op_avail = 0
+        for index in range(self.waves):
+            if room and self.queued[index] > 0:
+                self.op_avail |= 1 << index
+        return accepted
+
+
+def schedule(previous_avail, previous_touched, waves, first=0):
+    """The SIMD scheduler's pick: a wave whose op_avail bit was set in the previous cycle and that it neither
+    picked nor redirected in that cycle."""
+    for step in range(waves):
+        wave = (first + step) % waves
+        if previous_avail >> wave & 1 and not previous_touched >> wave & 1:
+            return 1 << wave
+    return 0
+
+
+def live_outputs(core_live, enabled, out_of_reset):
+    """l2_live and the four simd<n>_live bits."""
+    simd = [bool(core_live and enabled[n] and out_of_reset[n]) for n in range(4)]
+    return bool(core_live), simd
+
+
+def run_scheduler(port, cycles, written, ready=lambda cycle: True):
+    """Runs the SIMD scheduler's rule against a PickPort; written(cycle) lists the waves whose op is written."""
+    avail = {0: 0}
+    touched = 0
+    in_flight = []
+    result = {"accepted": 0, "ignored": 0, "most_in_flight": 0}
+    for cycle in range(cycles):
+        pick = schedule(avail.get(cycle - 1, 0), touched, port.waves, first=cycle)
+        transferred = ready(cycle) and bool(in_flight) and in_flight[0] <= cycle - 2
+        if transferred:
+            in_flight.pop(0)
+        if port.cycle(pick, written=written(cycle), transferred=transferred):
+            in_flight.append(cycle)
+            result["accepted"] += 1
+        elif pick:
+            result["ignored"] += 1
+        touched = pick
+        avail[cycle + 1] = port.op_avail
+        result["most_in_flight"] = max(result["most_in_flight"], len(in_flight))
+    return result
+
+
 # self-test
 
 def expected_rom_entry(s, step):
@@ -359,6 +487,58 @@ def self_test():
     check("loop ops", stats.ops, 3 * 22 + 1)
     check("loop lines", stats.lines, 3 * 1 + 2 * 3 + 1)
     check("loop taken", stats.taken, 2)
+
+    # an invalidate-all makes the next redirect of a stopped wave a full one, even to its next PC
+    slot = WaveSlot()
+    check("first redirect", slot.start(base), "full")
+    slot.stop_at_branch(base + 32)
+    check("sequential redirect", slot.redirect(base + 32), "resume")
+    slot.stop_at_branch(base + 64)
+    slot.invalidate()
+    check("ignored while not live", slot.redirect(base + 64, live=False), "ignored")
+    check("sequential after invalidate", slot.redirect(base + 64), "full")
+    slot.stop_at_branch(base + 96)
+    check("mark cleared", slot.redirect(base + 96), "resume")
+    slot.invalidate()
+    check("taken after invalidate", slot.redirect(base), "full")
+    check("stopped after a final branch", (slot.stop_at_branch(base + 4), slot.invalidate(),
+                                            slot.redirect(base + 4))[2], "full")
+
+    # wave 5 has one op: the scheduler sees op_avail a cycle late and must not pick it again in the next cycle
+    check("one op, one pick", run_scheduler(PickPort(), 8, lambda cycle: [5] if cycle == 0 else []),
+          {"accepted": 1, "ignored": 0, "most_in_flight": 1})
+    port = PickPort()
+    port.cycle(0, written=[5])
+    check("pick of wave 5", port.cycle(1 << 5), True)
+    check("second pick of an empty wave", port.cycle(1 << 5), False)
+    check("counted once", port.bad_picks, 1)
+    check("two bits", port.cycle((1 << 5) | (1 << 6)), False)
+    check("wave above WAVES", port.cycle(1 << WAVES), False)
+    check("not live", port.cycle(1 << 5, live=False), False)
+
+    # a wave picked in two cycles in a row is accepted on a queued op, until the buffer room runs out
+    port = PickPort()
+    port.cycle(0, written=[5] * 1)
+    for _ in range(7):
+        port.cycle(0, written=[5])
+    picks = [port.cycle(1 << 5) for _ in range(6)]
+    check("repeated picks with op_ready low", picks, [True, True, True, True, True, False])
+
+    # with op_ready low every pick that the rule allows is accepted and fits the output buffer
+    result = run_scheduler(PickPort(), 30, lambda cycle: [1, 2], ready=lambda cycle: False)
+    check("op_ready low", (result["ignored"], result["most_in_flight"] <= PickPort.BUFFER_OPS), (0, True))
+    result = run_scheduler(PickPort(), 300, lambda cycle: [1, 2, 3] if cycle % 3 == 0 else [],
+                           ready=lambda cycle: cycle % 7 in (0, 3))
+    check("op_ready pulsed", (result["ignored"], result["most_in_flight"] <= PickPort.BUFFER_OPS), (0, True))
+
+    # one op written each cycle, alternately to two waves, and op_ready high: one op per cycle
+    result = run_scheduler(PickPort(), 200, lambda cycle: [1 + cycle % 2])
+    check("one op per cycle", (result["ignored"], result["accepted"] >= 197), (0, True))
+
+    # live outputs
+    check("live in reset", live_outputs(False, [1, 1, 1, 1], [1, 1, 1, 1]), (False, [False] * 4))
+    check("live, partition 2 disabled, 3 held", live_outputs(True, [1, 1, 0, 1], [1, 1, 1, 0]),
+          (True, [True, True, False, False]))
 
     for line in failures:
         print("FAIL", line)

@@ -45,6 +45,8 @@ module ifu_tb;
   logic         redirect_valid [4];
   logic [3:0]   redirect_wave [4];
   logic [47:0]  redirect_pc [4];
+  logic [3:0]   simd_live;
+  logic         l2_live;
   logic         l2_req_valid;
   logic         l2_req_ready;
   logic [47:0]  l2_req_addr;
@@ -71,6 +73,7 @@ module ifu_tb;
     .simd0_redirect_valid  (redirect_valid[0]),
     .simd0_redirect_wave   (redirect_wave[0]),
     .simd0_redirect_pc     (redirect_pc[0]),
+    .simd0_live            (simd_live[0]),
     .simd1_pick            (pick[1]),
     .simd1_op_avail        (op_avail[1]),
     .simd1_op_valid        (op_valid[1]),
@@ -80,6 +83,7 @@ module ifu_tb;
     .simd1_redirect_valid  (redirect_valid[1]),
     .simd1_redirect_wave   (redirect_wave[1]),
     .simd1_redirect_pc     (redirect_pc[1]),
+    .simd1_live            (simd_live[1]),
     .simd2_pick            (pick[2]),
     .simd2_op_avail        (op_avail[2]),
     .simd2_op_valid        (op_valid[2]),
@@ -89,6 +93,7 @@ module ifu_tb;
     .simd2_redirect_valid  (redirect_valid[2]),
     .simd2_redirect_wave   (redirect_wave[2]),
     .simd2_redirect_pc     (redirect_pc[2]),
+    .simd2_live            (simd_live[2]),
     .simd3_pick            (pick[3]),
     .simd3_op_avail        (op_avail[3]),
     .simd3_op_valid        (op_valid[3]),
@@ -98,6 +103,8 @@ module ifu_tb;
     .simd3_redirect_valid  (redirect_valid[3]),
     .simd3_redirect_wave   (redirect_wave[3]),
     .simd3_redirect_pc     (redirect_pc[3]),
+    .simd3_live            (simd_live[3]),
+    .l2_live               (l2_live),
     .l2_req_valid          (l2_req_valid),
     .l2_req_ready          (l2_req_ready),
     .l2_req_addr           (l2_req_addr),
@@ -121,19 +128,27 @@ module ifu_tb;
   int live_cycle = 0;
   logic [3:0] enabled = 4'hF;
   logic [3:0] settled = 4'hF;
-  logic [3:0] simd_live;
-  logic [3:0] simd_first_live;
+  bit reset_acted = 0;
+  logic [3:0] hold_watch = '0;
+  logic [3:0] simd_port_live;
+  logic l2_port_live;
   logic [3:0] simd_idle_check;
   logic [3:0] simd_junk;
   logic core_idle_check;
+
+  // the SIMD and L2 models follow the live outputs once the first reset has acted
+  always_comb begin
+    l2_port_live = reset_acted && l2_live === 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      simd_port_live[n] = reset_acted && simd_live[n] === 1'b1;
+    end
+  end
 
   // junk picks and redirects go out only while the bench is sure that a partition is idle, not while
   // an enable write is on its way
   always_comb begin
     core_idle_check = !core_live && !fall_pending;
     for (int n = 0; n < 4; n++) begin
-      simd_live[n] = core_live && enabled[n];
-      simd_first_live[n] = simd_live[n] && cycle == live_cycle;
       simd_idle_check[n] = core_idle_check || (core_live && !enabled[n]);
       simd_junk[n] = simd_idle_check[n] && settled[n];
     end
@@ -147,14 +162,30 @@ module ifu_tb;
     if (fall_pending && cycle >= fall_cycle + 2) begin
       fall_pending = 0;
       core_live = 0;
-      for (int n = 0; n < 4; n++) begin
-        simd_abort(n);
-      end
-      u_l2.drop_all();
+      reset_acted = 1;
     end
     if (!core_live && !fall_pending && rst_core_n && l2_ret_ready === 1'b1) begin
       core_live = 1;
       live_cycle = cycle;
+    end
+
+    // live outputs against the reset edges and the partitions' state
+    if (reset_acted && l2_live !== core_live) begin
+      fail($sformatf("l2_live is %b, want %b (%0d cycles after the core reset pin fell)", l2_live, core_live,
+                     cycle - fall_cycle));
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (reset_acted && simd_live[n] === 1'b1 && !core_live) begin
+        fail($sformatf("simd%0d_live is high while the core is not live", n));
+      end
+      if (hold_watch[n] && (simd_live[n] !== 1'b0 || op_avail[n] != '0 || op_valid[n] !== 1'b0)) begin
+        fail($sformatf("partition %0d left its reset while the cache still held a request from before it was disabled",
+                       n));
+        hold_watch[n] = 1'b0;
+      end
+      if (core_live && cycle == live_cycle && enabled[n] && settled[n] && simd_live[n] !== 1'b1) begin
+        fail($sformatf("simd%0d_live did not rise in the first live cycle", n));
+      end
     end
   end
 
@@ -163,8 +194,7 @@ module ifu_tb;
     ifu_tb_simd #(.INDEX(n)) u_simd (
       .clk            (clk_core),
       .cycle          (cycle),
-      .live           (simd_live[n]),
-      .first_live     (simd_first_live[n]),
+      .live           (simd_port_live[n]),
       .idle_check     (simd_idle_check[n]),
       .junk           (simd_junk[n]),
       .pick           (pick[n]),
@@ -182,7 +212,7 @@ module ifu_tb;
   ifu_tb_l2 u_l2 (
     .clk          (clk_core),
     .cycle        (cycle),
-    .live         (core_live),
+    .live         (l2_port_live),
     .idle_check   (core_idle_check),
     .l2_req_valid (l2_req_valid),
     .l2_req_ready (l2_req_ready),
@@ -589,6 +619,31 @@ module ifu_tb;
     end else if (mean[0] >= mean[1]) begin
       fail("not-taken branches resume no sooner than taken ones, so the window is not kept");
     end
+
+    // each partition keeps the window on its own
+    for (int n = 0; n < 4; n++) begin
+      case (n)
+        0: for (int k = 0; k < 2; k++) begin
+          sum[k] = simd[0].u_simd.resume_sum[k];
+          count[k] = simd[0].u_simd.resume_count[k];
+        end
+        1: for (int k = 0; k < 2; k++) begin
+          sum[k] = simd[1].u_simd.resume_sum[k];
+          count[k] = simd[1].u_simd.resume_count[k];
+        end
+        2: for (int k = 0; k < 2; k++) begin
+          sum[k] = simd[2].u_simd.resume_sum[k];
+          count[k] = simd[2].u_simd.resume_count[k];
+        end
+        default: for (int k = 0; k < 2; k++) begin
+          sum[k] = simd[3].u_simd.resume_sum[k];
+          count[k] = simd[3].u_simd.resume_count[k];
+        end
+      endcase
+      if (count[0] != 0 && count[1] != 0 && sum[0] * count[1] >= sum[1] * count[0]) begin
+        fail($sformatf("on SIMD %0d, not-taken branches resume no sooner than taken ones", n));
+      end
+    end
   endtask
 
   task automatic run_redirects();
@@ -619,6 +674,28 @@ module ifu_tb;
       if (waves != '1) begin
         fail($sformatf("on SIMD %0d, waves %03h were never redirected with ops queued", n, ~waves));
       end
+    end
+  endtask
+
+  // picks against the scheduler's rule, each accepted or ignored as the buffer room says
+  task automatic run_backpressure();
+    int accepted;
+    int ignored;
+    int repeated;
+    int emptied;
+    run_phases();
+    emptied = simd[0].u_simd.eager_emptied + simd[1].u_simd.eager_emptied + simd[2].u_simd.eager_emptied
+            + simd[3].u_simd.eager_emptied;
+    repeated = simd[0].u_simd.eager_repeated + simd[1].u_simd.eager_repeated + simd[2].u_simd.eager_repeated
+             + simd[3].u_simd.eager_repeated;
+    accepted = simd[0].u_simd.eager_accepted + simd[1].u_simd.eager_accepted + simd[2].u_simd.eager_accepted
+             + simd[3].u_simd.eager_accepted;
+    ignored = simd[0].u_simd.eager_ignored + simd[1].u_simd.eager_ignored + simd[2].u_simd.eager_ignored
+            + simd[3].u_simd.eager_ignored;
+    $display("picks against the scheduler's rule: %0d accepted (%0d of a wave picked in the cycle before), %0d ignored for buffer room, %0d ignored on a wave emptied by the pick before",
+             accepted, repeated, ignored, emptied);
+    if (accepted == 0 || ignored == 0 || repeated == 0 || emptied == 0) begin
+      fail("the run lacks an accepted, a repeated or an ignored pick against the scheduler's rule");
     end
   endtask
 
@@ -667,9 +744,32 @@ module ifu_tb;
       fail("a line cached before the core reset was not fetched again");
     end
 
-    // the disabled partition starts with every wave idle
-    set_enable(4'hF);
+    // the disabled partition starts with every wave idle, one of them in its first live cycle
     start_phase(2, 4'h8);
+    set_enable(4'hF);
+    wait_done(4'h8);
+
+    // disabled while L2 holds the returns of its misses and enabled again before they come: it stays in
+    // reset until the cache has answered them and ignores a redirect meanwhile, then its waves start on the
+    // same slots
+    u_l2.hold_start = cycle;
+    u_l2.hold_end = 1 << 30;
+    start_phase(3, 4'h8);
+    while (u_l2.queue_addr.size() == 0) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(20);
+    $display("SIMD 3 disabled with %0d requests outstanding", u_l2.queue_addr.size());
+    set_enable(4'h7);
+    hold_watch[3] = 1'b1;
+    set_enable(4'hF);
+    start_phase(4, 4'h8);
+    wait_cycles(150);
+    u_l2.hold_end = cycle;
+    while (u_l2.queue_addr.size() != 0 || u_l2.returning) begin
+      @(posedge clk_core);
+    end
+    hold_watch[3] = 1'b0;
     wait_done(4'h8);
     halt(4'hF);
   endtask
@@ -692,7 +792,47 @@ module ifu_tb;
     settled = 4'hF;
     start_phase(1, 4'h8);
     wait_done(4'h8);
+
+    // a ring reset alone after a depth write and an invalidate-all, while the core runs: the core keeps its
+    // cache, and its last depth until the ring has sent its reset values
+    wait_done(4'hF);
+    u_ring.write(REG_DEPTH, 32'h3);
+    u_ring.write(REG_COMMAND, 32'h1);
+    u_ring.wait_cycles(30);
+    start_phase(2, 4'hF);
+    wait_done(4'h1);
+    wait_cycles(100);
+    fork
+      u_ring.reset_pulse(60, 2'd1);
+      begin
+        while (rst_ring_n !== 1'b0) begin
+          @(posedge clk_core);
+        end
+        wait_cycles(20);
+        start_phase(3, 4'h1);
+        wait_done(4'h1);
+        wait_cycles(150);
+        if (rst_ring_n !== 1'b0) begin
+          fail("the lookups and probes meant for the ring reset outlasted it");
+        end
+      end
+    join
+    check_probes(3);
+    check_cached(int'(run_word[RUN_CACHED_LINE]), "during");
+    u_ring.wait_cycles(40);
+    start_phase(4, 4'h1);
+    wait_done(4'hF);
+    wait_cycles(200);
+    check_probes(4);
+    check_cached(int'(run_word[RUN_SECOND_CACHED_LINE]), "after");
     halt(4'hF);
+  endtask
+
+  task automatic check_cached(input int offset, input string when);
+    if (u_l2.requests_in(offset, 64) != 1) begin
+      fail($sformatf("line %012h, cached before the ring reset, reached L2 %0d times by a lookup %s it",
+                     REGION_BASE + 48'(offset), u_l2.requests_in(offset, 64), when));
+    end
   endtask
 
   task automatic run_ring();
@@ -737,8 +877,8 @@ module ifu_tb;
     wait_cycles(300);
     check_probes(2);
 
-    set_enable(4'hF);
     start_phase(3, 4'h1);
+    set_enable(4'hF);
     wait_done(4'h1);
 
     // fetch-ahead at every depth
@@ -749,6 +889,35 @@ module ifu_tb;
       wait_done(4'hF);
       wait_cycles(200);
       check_probes(4 + depth);
+    end
+
+    // two nodes in a chain, the second being the unit again behind its own ring output: hop 1 is served
+    // by the first node, hop 2 by the second, and hop 3 leaves the chain unserved with hop 1
+    u_ring.chain = 1;
+    chain_request(2, 1, REG_DEPTH, 32'h2, 0, 32'h2);
+    chain_request(1, 0, REG_DEPTH, 32'h0, 0, 32'h2);
+    chain_request(3, 1, REG_DEPTH, 32'h0, 1, 32'h0);
+    chain_request(2, 0, REG_DEPTH, 32'h5A5A_0000, 0, 32'h2);
+    chain_request(3, 0, REG_DEPTH, 32'h5A5A_0000, 1, 32'h5A5A_0000);
+    chain_request(1, 1, REG_DEPTH, 32'h1, 0, 32'h1);
+    chain_request(2, 0, REG_ID, 32'h0, 0, ID_VALUE);
+    chain_request(3, 0, REG_ID, 32'h0, 1, 32'h0);
+    chain_request(0, 1, REG_DEPTH, 32'h3, 0, 32'h3);
+    u_ring.wait_cycles(40);
+    u_ring.chain = 0;
+    expect_register(REG_DEPTH, 32'h1);
+  endtask
+
+  // one request through the two-node chain, and the hop count and data that leave it
+  task automatic chain_request(input int hop, input bit write, input logic [7:0] address, input logic [31:0] data,
+                               input int want_hop, input logic [31:0] want_data);
+    int id;
+    id = u_ring.push_hop(hop, write, address, data);
+    u_ring.wait_request(id);
+    if (u_ring.request_out_hop[id] != 7'(want_hop) || u_ring.request_result[id] != want_data) begin
+      fail($sformatf("%s of register %02h with hop %0d left the chain with hop %0d and data %08h, want hop %0d and %08h",
+                     write ? "write" : "read", address, hop, u_ring.request_out_hop[id], u_ring.request_result[id],
+                     want_hop, want_data));
     end
   endtask
 
@@ -761,12 +930,22 @@ module ifu_tb;
     start_phase(0, 4'hF);
     wait_done(4'hF);
 
-    // two invalidates while the misses of the next phase are outstanding
+    // two invalidates while the misses of the next phase are outstanding, whose returns L2 holds back.
+    // software has rewritten a cached line before them, and a wave starts on that line once the first
+    // invalidate holds the lookups, so its lookup waits for the clear and the line comes from L2 again
     start_phase(1, 4'hF);
     wait_cycles(40);
+    u_l2.hold_start = cycle;
+    u_l2.hold_end = cycle + 400;
+    u_l2.copy_lines(int'(run_word[RUN_PATCH_FROM]), int'(run_word[RUN_PATCH_TO]), int'(run_word[RUN_PATCH_LINES]));
     address = '{REG_COMMAND, REG_COMMAND, REG_DEPTH};
     data = '{32'h1, 32'h1, 32'h1};
     write_burst(address, data);
+    wait_invalidate();
+    if (u_l2.queue_addr.size() == 0 || cycle >= u_l2.hold_end) begin
+      fail("no miss was outstanding when the rewritten line was looked up");
+    end
+    start_phase(2, 4'h1);
     busy_seen = 0;
     while (!all_done(4'hF)) begin
       u_ring.read(REG_STAT_STATE, value);
@@ -786,13 +965,59 @@ module ifu_tb;
       fail("STAT_STATE never showed the invalidate, which had misses to wait for");
     end
 
+    if (u_l2.requests_in(int'(run_word[RUN_PATCH_TO]) & ~63, 64) < 2) begin
+      fail("the line rewritten before the invalidate was not fetched again");
+    end
+
     // a line cached before the invalidate is fetched again
-    start_phase(2, 4'h1);
+    start_phase(3, 4'h1);
     wait_done(4'h1);
     if (u_l2.requests_in(int'(run_word[RUN_REVISIT_LINE]), 64) < 2) begin
       fail("a line cached before the invalidate was not fetched again");
     end
+
+    // new code behind the branch at which a wave of SIMD 1 stops, and behind the final branch of a wave of
+    // SIMD 2, then an invalidate-all. the redirect to the next PC must fetch the new code, and so must a
+    // new start of the other wave right behind its final branch
+    start_phase(4, 4'h6);
+    while (!simd_waiting_resume(1, 0) || !simd_finished(2, 0)) begin
+      @(posedge clk_core);
+    end
+    u_l2.copy_lines(int'(run_word[RUN_SECOND_PATCH_FROM]), int'(run_word[RUN_SECOND_PATCH_TO]),
+                    int'(run_word[RUN_SECOND_PATCH_LINES]));
+    u_ring.write(REG_COMMAND, 32'h1);
+    wait_invalidate();
+    if (!simd_waiting_resume(1, 0)) begin
+      fail("the redirect after the branch went out before the invalidate reached the core");
+    end
+    start_phase(5, 4'h4);
+    wait_done(4'h6);
   endtask
+
+  // an invalidate-all written in the last frame holds lookups and marks the waves within 6 ring cycles and
+  // 6 core cycles
+  task automatic wait_invalidate();
+    u_ring.wait_cycles(7);
+    wait_cycles(7);
+  endtask
+
+  function automatic bit simd_waiting_resume(input int n, input int w);
+    case (n)
+      0: return simd[0].u_simd.waiting_resume(w);
+      1: return simd[1].u_simd.waiting_resume(w);
+      2: return simd[2].u_simd.waiting_resume(w);
+      default: return simd[3].u_simd.waiting_resume(w);
+    endcase
+  endfunction
+
+  function automatic bit simd_finished(input int n, input int w);
+    case (n)
+      0: return simd[0].u_simd.finished(w);
+      1: return simd[1].u_simd.finished(w);
+      2: return simd[2].u_simd.finished(w);
+      default: return simd[3].u_simd.finished(w);
+    endcase
+  endfunction
 
   // main sequence
   initial begin
@@ -830,6 +1055,26 @@ module ifu_tb;
     simd[1].u_simd.op_ready_low_pct = int'(run_word[RUN_OP_READY_LOW_PCT]);
     simd[2].u_simd.op_ready_low_pct = int'(run_word[RUN_OP_READY_LOW_PCT]);
     simd[3].u_simd.op_ready_low_pct = int'(run_word[RUN_OP_READY_LOW_PCT]);
+    for (int n = 0; n < 4; n++) begin
+      case (n)
+        0: begin
+          simd[0].u_simd.eager_pick_pct = int'(run_word[RUN_EAGER_PICK_PCT]);
+          simd[0].u_simd.op_ready_burst = int'(run_word[RUN_OP_READY_BURST]);
+        end
+        1: begin
+          simd[1].u_simd.eager_pick_pct = int'(run_word[RUN_EAGER_PICK_PCT]);
+          simd[1].u_simd.op_ready_burst = int'(run_word[RUN_OP_READY_BURST]);
+        end
+        2: begin
+          simd[2].u_simd.eager_pick_pct = int'(run_word[RUN_EAGER_PICK_PCT]);
+          simd[2].u_simd.op_ready_burst = int'(run_word[RUN_OP_READY_BURST]);
+        end
+        default: begin
+          simd[3].u_simd.eager_pick_pct = int'(run_word[RUN_EAGER_PICK_PCT]);
+          simd[3].u_simd.op_ready_burst = int'(run_word[RUN_OP_READY_BURST]);
+        end
+      endcase
+    end
     simd[0].u_simd.bad_pick_pct = int'(run_word[RUN_BAD_PICK_PCT]);
     simd[1].u_simd.bad_pick_pct = int'(run_word[RUN_BAD_PICK_PCT]);
     simd[2].u_simd.bad_pick_pct = int'(run_word[RUN_BAD_PICK_PCT]);
@@ -865,6 +1110,7 @@ module ifu_tb;
       "rom_hold": run_rom_hold();
       "redirects": run_redirects();
       "sets": run_sets();
+      "backpressure": run_backpressure();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "ring": run_ring();

@@ -72,6 +72,13 @@ module ifu_tb_l2
     return memory[offset[17:5]];
   endfunction
 
+  // software writing new code: 32-byte lines copied within the region
+  task automatic copy_lines(input int from_offset, input int to_offset, input int lines);
+    for (int i = 0; i < lines; i++) begin
+      memory[to_offset / 32 + i] = memory[from_offset / 32 + i];
+    end
+  endtask
+
   // requests in [offset, offset + bytes) of the region
   function automatic int requests_in(int offset, int bytes);
     int total;
@@ -84,7 +91,7 @@ module ifu_tb_l2
     return total;
   endfunction
 
-  // a core reset drops every request accepted up to the edge at which the reset acts
+  // while l2_live is low every request accepted before is dropped and never answered
   task automatic drop_all();
     queue_addr.delete();
     queue_due.delete();
@@ -113,6 +120,7 @@ module ifu_tb_l2
       if (idle_check && l2_req_valid) begin
         fail("l2_req_valid while the core is idle");
       end
+      drop_all();
       return;
     end
 

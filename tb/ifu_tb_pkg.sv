@@ -59,6 +59,16 @@ package ifu_tb_pkg;
   localparam int RUN_RESET_BETWEEN_BEATS = 26;
   localparam int RUN_BUSY_MIN = 27;
   localparam int RUN_START_LATENCY_MAX = 28;
+  localparam int RUN_PATCH_FROM = 29;
+  localparam int RUN_PATCH_TO = 30;
+  localparam int RUN_PATCH_LINES = 31;
+  localparam int RUN_SECOND_PATCH_FROM = 32;
+  localparam int RUN_SECOND_PATCH_TO = 33;
+  localparam int RUN_SECOND_PATCH_LINES = 34;
+  localparam int RUN_CACHED_LINE = 35;
+  localparam int RUN_SECOND_CACHED_LINE = 36;
+  localparam int RUN_EAGER_PICK_PCT = 37;
+  localparam int RUN_OP_READY_BURST = 38;
 
   // register ring
   localparam logic [7:0] REG_ID = 8'h00;

@@ -29,12 +29,19 @@ module ifu_tb_ring
   logic [1:0] depth = 2'd1;
   logic [3:0] enable = 4'hF;
 
+  // in a chain the output of each frame's first pass is fed back as the second node's input
+  bit chain = 0;
+  bit loop_pending = 0;
+  int loop_request = -1;
+
   // requests from the scenario
+  int request_hop [256];
   bit request_write [256];
   logic [7:0] request_address [256];
   logic [31:0] request_data [256];
   bit request_done [256];
   logic [31:0] request_result [256];
+  logic [6:0] request_out_hop [256];
   int request_head = 0;
   int request_tail = 0;
 
@@ -87,8 +94,13 @@ module ifu_tb_ring
 
   // scenario interface
   function automatic int push(bit write, logic [7:0] address, logic [31:0] data);
+    return push_hop(1, write, address, data);
+  endfunction
+
+  function automatic int push_hop(int hop, bit write, logic [7:0] address, logic [31:0] data);
     int id;
     id = request_tail % 256;
+    request_hop[id] = hop;
     request_write[id] = write;
     request_address[id] = address;
     request_data[id] = data;
@@ -159,6 +171,10 @@ module ifu_tb_ring
     if (in_reset && ring_cycle > fall_cycle) begin
       valid_in = 1;
       data_in = frame(1, 0, REG_ID, random_state);
+    end else if (loop_pending) begin
+      valid_in = ring_out_valid;
+      data_in = ring_out_data;
+      request = loop_request;
     end else if (script_step >= 0) begin
       valid_in = 1;
       case (script_step)
@@ -173,7 +189,7 @@ module ifu_tb_ring
       request = request_head % 256;
       request_head++;
       valid_in = 1;
-      data_in = frame(1, request_write[request], request_address[request], request_data[request]);
+      data_in = frame(request_hop[request], request_write[request], request_address[request], request_data[request]);
     end else if (random_below(100) < background_pct) begin
       valid_in = 1;
       case (random_below(6))
@@ -189,7 +205,15 @@ module ifu_tb_ring
     ring_in_valid = valid_in;
     ring_in_data = data_in;
 
-    // what should leave in the next cycle
+    // what should leave in the next cycle; a first pass in a chain is answered after its second
+    loop_request = -1;
+    if (chain && !loop_pending && valid_in && accepted(ring_cycle)) begin
+      loop_pending = 1;
+      loop_request = request;
+      request = -1;
+    end else begin
+      loop_pending = 0;
+    end
     sent_valid = valid_in;
     sent_accepted = valid_in && accepted(ring_cycle);
     sent_request = request;
@@ -233,6 +257,7 @@ module ifu_tb_ring
       end
       if (request >= 0) begin
         request_result[request] = ring_out_data[31:0];
+        request_out_hop[request] = ring_out_data[47:41];
         request_done[request] = 1;
       end
     end else begin

@@ -6,7 +6,6 @@ module ifu_tb_simd
   input  logic         clk,
   input  int           cycle,
   input  logic         live,
-  input  logic         first_live,
   input  logic         idle_check,
   input  logic         junk,
   output logic [15:0]  pick,
@@ -35,7 +34,9 @@ module ifu_tb_simd
   // settings from the top
   real period_ns = 1.176;
   int op_ready_low_pct = 0;
+  int op_ready_burst = 0;
   int bad_pick_pct = 0;
+  int eager_pick_pct = 0;
   int depth_lines = 2;
   int window_start = -1;
   int window_end = -1;
@@ -57,6 +58,8 @@ module ifu_tb_simd
   int flush_due [WAVES];
   logic [47:0] flush_target [WAVES];
   bit resume_waiting [WAVES];
+  bit stale [WAVES];
+  bit stale_at_start [WAVES];
   bit resume_taken [WAVES];
   int resume_sent [WAVES];
   int ghost_wave = -1;
@@ -66,6 +69,14 @@ module ifu_tb_simd
   int round_robin = 0;
   logic [31:0] random_state = 32'h1234_5678 + INDEX;
 
+  // waves that hold a queued op, because their op_avail bit was high with no pick or redirect since
+  logic [WAVES-1:0] known_queued = '0;
+  int ready_low_left = 0;
+  int eager_accepted = 0;
+  int eager_ignored = 0;
+  int eager_repeated = 0;
+  int eager_emptied = 0;
+
   // picks in flight
   int flight_wave [$];
   int flight_index [$];
@@ -73,12 +84,14 @@ module ifu_tb_simd
   int last_transfer = -10;
   int good_pick = -1;
 
-  // op_avail in the previous cycle, and the waves whose bit may fall after it
+  // op_avail in the previous cycle, and the waves picked or redirected in it, whose bit may fall after it
   bit previous_live = 0;
+  bit first_live = 0;
   bit previous_room = 0;
   logic [PICK_BITS-1:0] previous_avail;
   logic [PICK_BITS-1:0] excused;
   logic [PICK_BITS-1:0] previous_excused;
+  logic [PICK_BITS-1:0] previous_touched;
 
   // counts
   int errors = 0;
@@ -143,6 +156,7 @@ module ifu_tb_simd
       redirect_kind[w] = NONE;
       flush_due[w] = -1;
       resume_waiting[w] = 0;
+      stale[w] = 0;
       line_known[w] = 0;
       first_avail[w] = -1;
     end
@@ -188,10 +202,12 @@ module ifu_tb_simd
       end
       flush_due[w] = -1;
       resume_waiting[w] = 0;
+      stale[w] = 0;
       line_known[w] = 0;
     end
     delivered_since_reset = 0;
     bad_picks_since_reset = 0;
+    known_queued = '0;
     previous_live = 0;
   endtask
 
@@ -208,6 +224,14 @@ module ifu_tb_simd
       end
     end
     return 1;
+  endfunction
+
+  function automatic bit waiting_resume(int w);
+    return state[w] == WAIT_BRANCH && redirect_kind[w] == RESUME;
+  endfunction
+
+  function automatic bit finished(int w);
+    return state[w] == DONE;
   endfunction
 
   function automatic bit quiet();
@@ -244,9 +268,13 @@ module ifu_tb_simd
     phase_armed = 0;
   endfunction
 
+  // the scheduler sees op_avail a cycle late, so it skips a wave that it picked or redirected in that cycle
   function automatic bit eligible(int w);
     int age;
-    if (halted || !op_avail[w] || state[w] != RUNNING || pointer[w] >= flush_index[w]) begin
+    if (halted || !previous_live || !previous_avail[w] || previous_touched[w]) begin
+      return 0;
+    end
+    if (state[w] != RUNNING || pointer[w] >= flush_index[w]) begin
       return 0;
     end
     if (!(entry_kind(pointer[w]) inside {KIND_OP, KIND_BRANCH, KIND_TAKEN, KIND_FINAL})) begin
@@ -257,6 +285,11 @@ module ifu_tb_simd
       return 0;
     end
     return random_below(100) < pick_pct[w];
+  endfunction
+
+  // a wave whose every op has been claimed, or that never started, so that a pick of it must be ignored
+  function automatic bit drained(int w);
+    return !stale[w] && state[w] inside {IDLE, STARTING, MUST_IDLE, WAIT_BRANCH, WAIT_FINAL, DONE};
   endfunction
 
   function automatic void claim(int w);
@@ -272,6 +305,7 @@ module ifu_tb_simd
       state[w] = WAIT_FINAL;
     end else if (entry_kind(pointer[w]) == KIND_END) begin
       state[w] = TRUNCATED;
+      stale[w] = 1;
     end
   endfunction
 
@@ -281,17 +315,31 @@ module ifu_tb_simd
     int redirect_wave_number;
     redirect_kind_t kind;
     int due;
+    int waiting;
+    int last_pick;
 
     for (int w = 0; w < WAVES; w++) begin
       state_at_start[w] = state[w];
+      stale_at_start[w] = stale[w];
     end
     pick = '0;
     redirect_valid = 1'b0;
     redirect_wave = 4'(random_below(PICK_BITS));
     redirect_pc = {random_state, 16'h0};
     op_ready = (random_below(100) >= op_ready_low_pct);
+    waiting = flight_wave.size() - ((good_pick >= 0) ? 1 : 0);
+    last_pick = good_pick;
+    if (op_ready_burst > 0 && ready_low_left == 0 && random_below(100) < 2) begin
+      ready_low_left = 1 + random_below(op_ready_burst);
+    end
+    if (ready_low_left > 0) begin
+      op_ready = 1'b0;
+      ready_low_left--;
+    end
     good_pick = -1;
     excused = '0;
+
+    first_live = live && !previous_live;
 
     // ignored redirects and the ghost wave go out while the partition is not live
     if (!live) begin
@@ -345,12 +393,42 @@ module ifu_tb_simd
       end
     end
 
-    // pick, preferring the wave that is redirected in this cycle
+    // pick, preferring the wave that is redirected in this cycle. an eager pick breaks the scheduler's rule:
+    // it takes a wave that holds a queued op by this cycle's op_avail or an earlier one, even if that wave
+    // was picked in the previous cycle, and it is accepted exactly while at most three ops of picks before
+    // the previous cycle wait. a wave picked in the previous cycle whose op_avail bit fell with the buffer
+    // room intact has no queued op left, so picking it again is ignored
     chosen = -1;
     if (kind == FLUSH && eligible(redirect_wave_number)) begin
       chosen = redirect_wave_number;
       same_cycle++;
-    end else begin
+    end else if (!halted && last_pick >= 0 && !op_avail[last_pick] && previous_room
+                 && random_below(100) < eager_pick_pct) begin
+      pick = PICK_BITS'(1) << last_pick;
+      bad_picks_since_reset++;
+      eager_emptied++;
+    end else if (!halted && random_below(100) < eager_pick_pct) begin
+      int first;
+      first = random_below(WAVES);
+      for (int i = 0; i < WAVES && chosen < 0; i++) begin
+        int w;
+        w = (first + i) % WAVES;
+        if ((known_queued[w] || op_avail[w]) && state[w] == RUNNING && pointer[w] < flush_index[w]
+            && entry_kind(pointer[w]) inside {KIND_OP, KIND_BRANCH, KIND_TAKEN, KIND_FINAL}) begin
+          chosen = w;
+        end
+      end
+      if (chosen >= 0 && waiting > 3) begin
+        pick = PICK_BITS'(1) << chosen;
+        bad_picks_since_reset++;
+        eager_ignored++;
+        chosen = -1;
+      end else if (chosen >= 0) begin
+        eager_accepted++;
+        eager_repeated += (previous_live && previous_touched[chosen]) ? 1 : 0;
+      end
+    end
+    if (chosen < 0 && pick == '0) begin
       for (int i = 0; i < WAVES && chosen < 0; i++) begin
         int w;
         w = (round_robin + i) % WAVES;
@@ -364,15 +442,16 @@ module ifu_tb_simd
       round_robin = (chosen + 1) % WAVES;
       good_pick = chosen;
       excused[chosen] = 1'b1;
+      known_queued[chosen] = 1'b0;
       claim(chosen);
-    end else if (first_live || (!halted && random_below(100) < bad_pick_pct)) begin
+    end else if (pick == '0 && (first_live || (!halted && random_below(100) < bad_pick_pct))) begin
       int first;
       int second;
       first = random_below(PICK_BITS);
       case (first_live ? 0 : random_below(3))
         0: begin
           for (int i = 0; i < WAVES; i++) begin
-            if (!op_avail[(first + i) % WAVES]) begin
+            if (drained((first + i) % WAVES)) begin
               pick = PICK_BITS'(1) << ((first + i) % WAVES);
               break;
             end
@@ -381,12 +460,14 @@ module ifu_tb_simd
         1: begin
           second = (first + 1 + random_below(PICK_BITS - 1)) % PICK_BITS;
           pick = (PICK_BITS'(1) << first) | (PICK_BITS'(1) << second);
-          excused = pick & op_avail;
         end
         default: begin
           pick = PICK_BITS'(1) << (WAVES + random_below(PICK_BITS - WAVES));
         end
       endcase
+      if ($countones(pick) > 1) begin
+        excused = pick & op_avail;
+      end
       if (pick != 0) begin
         bad_picks_since_reset++;
       end
@@ -399,10 +480,12 @@ module ifu_tb_simd
       redirect_valid = 1'b1;
       redirect_wave = 4'(w);
       excused[w] = 1'b1;
+      known_queued[w] = 1'b0;
       case (kind)
         START: begin
           redirect_pc = redirect_target[w];
           state[w] = RUNNING;
+          stale[w] = 0;
           started_at[w] = cycle;
           first_avail[w] = -1;
           flush_index[w] = find_limit(pointer[w]);
@@ -415,6 +498,10 @@ module ifu_tb_simd
         RESUME: begin
           redirect_pc = redirect_target[w];
           state[w] = RUNNING;
+          if (entry_kind(pointer[w]) == KIND_END) begin
+            state[w] = TRUNCATED;
+            stale[w] = 1;
+          end
           resume_waiting[w] = 1;
           resume_sent[w] = cycle;
           redirect_kind[w] = NONE;
@@ -479,7 +566,7 @@ module ifu_tb_simd
     end
   endfunction
 
-  // op_avail against its rule, which holds exactly except after an ignored pick of a wave whose bit was set
+  // op_avail against its rule, which holds exactly except after an ignored pick with more than one bit set
   task automatic check_avail();
     logic [PICK_BITS-1:0] fallen;
     if (!previous_live) begin
@@ -504,8 +591,16 @@ module ifu_tb_simd
       if (idle_check && (op_avail != '0 || op_valid)) begin
         fail($sformatf("op_avail %04h op_valid %0d while the partition is idle", op_avail, op_valid));
       end
+
+      // ops picked before the partition left its live state are lost
+      if (previous_live) begin
+        abort();
+      end
       previous_live = 0;
       return;
+    end
+    if (junk) begin
+      fail("simd_live is high while the partition is disabled or the core is in reset");
     end
 
     check_avail();
@@ -513,13 +608,16 @@ module ifu_tb_simd
     previous_room = flight_wave.size() - ((good_pick >= 0) ? 1 : 0) <= 2;
     previous_avail = op_avail;
     previous_excused = excused;
+    previous_touched = excused | pick;
     previous_live = 1;
+    known_queued |= op_avail[WAVES-1:0] & ~excused[WAVES-1:0];
   endtask
 
   task automatic check_op();
     int expected_cycle;
     for (int w = 0; w < WAVES; w++) begin
-      if (op_avail[w] && state_at_start[w] inside {IDLE, STARTING, MUST_IDLE, WAIT_BRANCH, WAIT_FINAL, DONE}) begin
+      // a wave whose stream was cut short keeps decoding until its next start
+      if (op_avail[w] && !stale_at_start[w] && state_at_start[w] inside {IDLE, STARTING, MUST_IDLE, WAIT_BRANCH, WAIT_FINAL, DONE}) begin
         fail($sformatf("op_avail set for wave %0d, which has no op to give (state %s)", w,
                        state_at_start[w].name()));
       end
@@ -531,9 +629,6 @@ module ifu_tb_simd
         resume_count[resume_taken[w]]++;
         resume_waiting[w] = 0;
       end
-    end
-    if (good_pick >= 0 && !op_avail[good_pick]) begin
-      fail($sformatf("op_avail of picked wave %0d fell within the cycle", good_pick));
     end
 
     if (cycle >= range_start && cycle < range_end && op_valid && op_ready) begin

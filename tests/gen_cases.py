@@ -30,7 +30,8 @@ RUN_WORDS = [
     "depth_lines", "liveness_start", "liveness_end", "liveness_min_ops", "same_cycle_min",
     "compare_resume", "shared_line", "revisit_line", "waves", "queued_flush_min", "l2_gap_min",
     "l2_hold_start", "l2_hold_length", "order", "start_latency", "reset_between_beats", "busy_min",
-    "start_latency_max",
+    "start_latency_max", "patch_from", "patch_to", "patch_lines", "second_patch_from", "second_patch_to",
+    "second_patch_lines", "cached_line", "second_cached_line", "eager_pick_pct", "op_ready_burst",
 ]
 ONCE_END = 0xFFFFFFFF
 
@@ -58,6 +59,7 @@ class Case:
         self.notes = []
         self.once = []
         self.probes = []
+        self.new_memory = None
 
     # memory
 
@@ -74,6 +76,23 @@ class Case:
         for index, value in enumerate(dwords):
             assert address + 4 * index not in self.memory.dwords, "programs overlap"
             self.memory.write_dword(address + 4 * index, value)
+
+    def free_sets(self):
+        """Cache sets that no line of the image maps to."""
+        used = {(line >> 6) & 0xFF for line in self.memory.lines()}
+        return [index for index in range(256) if index not in used]
+
+    def patch(self, name, target, lines, source):
+        """Copies the 32-byte lines of image at target to a free source area, which the bench copies back over
+        target while the run goes on, as software writing new code."""
+        for index in range(lines):
+            line = target + 32 * index
+            value = self.new_memory.read_line(line)
+            for word in range(8):
+                self.memory.write_dword(source + 32 * index + 4 * word, (value >> (32 * word)) & 0xFFFFFFFF)
+        self.run[f"{name}from"] = source - BASE
+        self.run[f"{name}to"] = target - BASE
+        self.run[f"{name}lines"] = lines
 
     # instructions
 
@@ -142,6 +161,14 @@ class Case:
         return outcomes, pc
 
     # streams and waves
+
+    def entries(self, entries, stats):
+        """Adds a stream built elsewhere."""
+        if entries[-1].kind != model.Entry.END:
+            entries.append(model.Entry(model.Entry.END))
+        index = len(self.streams)
+        self.streams.extend(entries)
+        return index, stats
 
     def stream(self, start, outcomes, max_ops=None, delays=(0, 0), flush=None):
         def frozen(table):
@@ -321,16 +348,17 @@ def rom_hold(case):
     for simd in range(4):
         # the held wave: a nearly full queue, then an instruction that does not fit. it is not eligible until
         # picks free its need, so the other waves keep the partition at one op per cycle
-        held = [0, 5, 8, 11][simd]
+        held = [3, 5, 8, 11][simd]
         filled = [5, 4, 6, 5][simd]
         sequence = [0x64, 0x63, 0x52, 0x65][simd]
         start, outcomes = case.place(lambda s: held_program(case, s, filled, sequence))
         case.wave(0, simd, held, start, case.stream(start, outcomes), hold=(0, 800))
-        # the other waves share three loops, so that the cache is warm when the check starts. on SIMD 2 they
-        # run straight one-op code, which needs a decode slot for every op, so a slot lost to the held wave shows
+        # the other waves share three loops, so that the cache is warm when the check starts. on SIMDs 0 and 2
+        # they run straight one-op code, which needs a decode slot for every op, so a slot lost to the held
+        # wave shows
         programs = []
         for _ in range(3):
-            if simd == 2:
+            if simd in (0, 2):
                 start = case.place(lambda s: ({}, straight_line(case, s, 90)[1]))[0]
                 programs.append((start, case.stream(start, {})))
             else:
@@ -566,20 +594,35 @@ def small(case):
 
 def core_reset(case):
     long_traffic(case, 0, range(4), 100, max_ops=120)
-    # phase 1: wave 0 of SIMD 0 starts in the first live cycle, the last wave is redirected just before it
+    # phase 1: wave 0 of each enabled SIMD starts in the first live cycle, and the last wave of SIMD 0 is
+    # redirected just before it
     long_traffic(case, 1, range(3), 2)
     del case.waves[(1, 0, LAST_WAVE)]
     del case.waves[(1, 1, LAST_WAVE)]
-    case.waves[(1, 0, 0)]["delay"] = 0
-    ghost, outcomes = small(case)
-    case.wave(1, 0, LAST_WAVE, ghost, case.stream(ghost, outcomes), flags=GHOST)
+    for simd in range(3):
+        case.waves[(1, simd, 0)]["delay"] = 0
+    ghost, ghost_outcomes = small(case)
+    case.wave(1, 0, LAST_WAVE, ghost, case.stream(ghost, ghost_outcomes), flags=GHOST)
     probe(case, 1, 1, LAST_WAVE, 4)
     # SIMD 3 is disabled: a redirect to it is ignored, then it runs once enabled
-    case.wave(1, 3, 5, ghost, case.stream(ghost, outcomes), flags=IGNORED)
+    case.wave(1, 3, 5, ghost, case.stream(ghost, ghost_outcomes), flags=IGNORED)
     long_traffic(case, 2, [3], 2)
     del case.waves[(2, 3, 5)]
+    case.waves[(2, 3, 0)]["delay"] = 0
     case.waves[(1, 2, LAST_WAVE)] = dict(case.waves[(0, 2, 0)])
     case.run.update(revisit_line=(case.waves[(0, 2, 0)]["start"] & ~63) - BASE)
+
+    # phase 3: SIMD 3 misses on every wave and is disabled while L2 holds the returns. phase 4 reuses its
+    # wave slots once it is enabled again, and a redirect sent before it is live is ignored
+    for wave in range(WAVES):
+        start, outcomes = case.place(lambda s: case.straight_program(s, 12, MIX_PLAIN))
+        case.wave(3, 3, wave, start, case.stream(start, outcomes), delay=wave % 3)
+    for wave in range(WAVES):
+        if wave == 5:
+            case.wave(4, 3, wave, ghost, case.stream(ghost, ghost_outcomes), flags=IGNORED)
+            continue
+        start, outcomes = case.place(lambda s: case.straight_program(s, 12, MIX_PLAIN))
+        case.wave(4, 3, wave, start, case.stream(start, outcomes), delay=0 if wave == 0 else wave % 4)
 
 
 def ring_reset(case):
@@ -588,6 +631,25 @@ def ring_reset(case):
         start, outcomes = case.place(lambda s: case.straight_program(s, 8, MIX_SHORT))
         case.wave(0, 3, wave, start, case.stream(start, outcomes), delay=wave)
     long_traffic(case, 1, [3], 2)
+
+    # phase 2 runs after a depth write and an invalidate-all, and keeps SIMDs 1 to 3 busy through a ring
+    # reset. SIMD 0 caches two lines, and looks them up again during the reset (phase 3) and after the ring
+    # has sent its reset values (phase 4), each time beside probes of the depth in use
+    long_traffic(case, 2, range(1, 4), 100, max_ops=150)
+    probe(case, 3, 0, 2, 4)
+    probe(case, 3, 0, 3, 4, offset=32)
+    probe(case, 4, 0, 4, 2)
+    probe(case, 4, 0, 5, 2, offset=32)
+    free = case.free_sets()
+    runs = [index for index in free if all(index + step in free for step in range(4)) and index + 4 < 256]
+    assert len(runs) >= 2 and runs[-1] - runs[0] >= 4, "no free sets for the cached lines"
+    for number, set_index in enumerate((runs[0], runs[-1])):
+        start = same_set(number, set_index)
+        stream = case.stream(start, straight_line(case, start, 6)[0])
+        case.wave(2, 0, number, start, stream, delay=number)
+        case.wave(3 + number, 0, 6 + number, start, stream)
+        case.once.append(start - BASE)
+        case.run["second_cached_line" if number else "cached_line"] = start - BASE
 
 
 def ring(case):
@@ -600,12 +662,46 @@ def ring(case):
     probe(case, 2, 2, LAST_WAVE, 4)
     long_traffic(case, 3, [0], 2)
     del case.waves[(3, 0, 3)]
+    case.waves[(3, 0, 0)]["delay"] = 0
 
     # every depth on every partition, from both halves of a line; phase 4 + d runs with DEPTH = d
     for depth in range(4):
         for simd in range(4):
             for half in range(2):
                 probe(case, 4 + depth, simd, (simd + 3 * depth + half) % WAVES, depth + 1, offset=32 * half)
+
+
+def rewrite(case, start, count, mix):
+    """count new instructions and a final branch from start in the image after the software write."""
+    pc = start
+    for _ in range(count):
+        dwords = case.instruction(mix)
+        for index, value in enumerate(dwords):
+            case.new_memory.write_dword(pc + 4 * index, value)
+        pc += 4 * len(dwords)
+    case.new_memory.write_dword(pc, case.instruction(MIX_SHORT, "branch")[0])
+    return pc + 4
+
+
+def lines_between(first, end):
+    """32-byte lines from the one holding first to the one holding end - 1."""
+    return model.line_of(end - 1) - model.line_of(first) + 1
+
+
+def stopped_then_resumed(case, start, branch_at, delay):
+    """A wave stopped at the branch at branch_at, resumed at the next PC after new code was written behind it
+    and the cache invalidated: the old path up to the branch, then the new code."""
+    slot = model.WaveSlot()
+    slot.start(start)
+    slot.stop_at_branch(branch_at + 4)
+    slot.invalidate()
+    assert slot.redirect(branch_at + 4) == "full"
+    old, stats = model.run_wave(case.memory, start, {})
+    assert old[-1].kind == model.Entry.FINAL and model.op_fields(old[-1].op)["pc"] == (branch_at >> 2) & 0x1FFFFFF
+    old[-1] = model.Entry(model.Entry.BRANCH, old[-1].op, branch_at + 4, delay)
+    new, new_stats = model.run_wave(case.new_memory, branch_at + 4, {})
+    stats.add(new_stats)
+    return case.entries(old + new, stats)
 
 
 def invalidate(case):
@@ -617,8 +713,43 @@ def invalidate(case):
         for wave in range(WAVES):
             start, outcomes = case.place(lambda s: case.straight_program(s, 16, MIX_PLAIN))
             case.wave(1, simd, wave, start, case.stream(start, outcomes), delay=case.rng.randrange(80))
-    case.waves[(2, 0, 0)] = dict(case.waves[(0, 0, 0)])
+    case.waves[(3, 0, 0)] = dict(case.waves[(0, 0, 0)])
     case.run.update(revisit_line=(case.waves[(0, 0, 0)]["start"] & ~63) - BASE)
+
+    # a line cached in phase 0 is rewritten, and phase 2 looks it up after the invalidate-all has held the
+    # lookups and before it clears the cache, while L2 holds back the returns of phase 1
+    del case.waves[(0, 0, LAST_WAVE)]
+    del case.waves[(1, 0, LAST_WAVE)]
+    rewritten, outcomes = case.place(lambda s: case.straight_program(s, 8, MIX_SHORT), align=64, reserve=192)
+    case.wave(0, 0, LAST_WAVE, rewritten, case.stream(rewritten, outcomes))
+
+    # behind a branch at which a wave stops, and behind the final branch of another wave, new code is written
+    stopped = case.place(lambda s: stopped_program(case, s), align=64, reserve=192)[0]
+    branch_at = first_branch(case, stopped)
+    final = case.place(lambda s: case.straight_program(s, 5, MIX_SHORT), reserve=192)[0]
+    final_branch = first_branch(case, final)
+    behind_final = case.code(final_branch + 4, 6, MIX_PLAIN)
+    case.write(behind_final, [0x70000000])
+
+    case.new_memory = model.Memory()
+    case.new_memory.dwords = dict(case.memory.dwords)
+    new_end = rewrite(case, rewritten, 8, MIX_PLAIN)
+    assert new_end <= rewritten + 192
+    case.patch("patch_", rewritten, lines_between(rewritten, new_end), BASE + UPPER)
+    case.wave(2, 0, LAST_WAVE, rewritten, case.entries(*model.run_wave(case.new_memory, rewritten, {})))
+
+    stopped_end = rewrite(case, branch_at + 4, 8, MIX_PLAIN)
+    final_end = rewrite(case, final_branch + 4, 8, MIX_PLAIN)
+    assert stopped_end <= stopped + 192 and final_end <= final + 192
+    case.patch("second_patch_", branch_at + 4, lines_between(branch_at + 4, final_end), BASE + UPPER + 4096)
+    case.wave(4, 1, 0, stopped, stopped_then_resumed(case, stopped, branch_at, 400))
+    case.wave(4, 2, 0, final, case.stream(final, {}))
+    slot = model.WaveSlot()
+    slot.start(final)
+    slot.stop_at_branch(final_branch + 4)
+    slot.invalidate()
+    assert slot.redirect(final_branch + 4) == "full"
+    case.wave(5, 2, 0, final_branch + 4, case.entries(*model.run_wave(case.new_memory, final_branch + 4, {})))
 
 
 RUNS = [
@@ -629,17 +760,17 @@ RUNS = [
     ("redirects", redirects, dict(phases=3, l2_latency_min=6, l2_latency_max=30, l2_gap_pct=20, l2_gap_max=2,
                                   bad_pick_pct=10, watchdog_cycles=12000)),
     ("backpressure", backpressure, dict(op_ready_low_pct=45, bad_pick_pct=15, l2_req_stall_pct=20,
-                                        watchdog_cycles=20000)),
+                                        eager_pick_pct=10, op_ready_burst=40, watchdog_cycles=20000)),
     ("cold", cold, dict(l2_latency_min=4, l2_latency_max=40, l2_req_stall_pct=35, l2_gap_pct=35, l2_gap_max=4,
                         op_ready_low_pct=10, l2_hold_start=20, l2_hold_length=300, watchdog_cycles=20000)),
     ("sets", sets, dict(phases=5, l2_latency_min=10, l2_latency_max=10, watchdog_cycles=12000)),
     ("victim", victim, dict(phases=3, l2_latency_min=8, l2_latency_max=14, l2_gap_pct=100, l2_gap_min=10,
                             l2_gap_max=10, watchdog_cycles=12000)),
-    ("core_reset", core_reset, dict(phases=3, l2_latency_min=20, l2_latency_max=40, l2_gap_pct=50, l2_gap_min=4,
+    ("core_reset", core_reset, dict(phases=5, l2_latency_min=20, l2_latency_max=40, l2_gap_pct=50, l2_gap_min=4,
                                     l2_gap_max=6, reset_between_beats=1, watchdog_cycles=20000)),
-    ("ring_reset", ring_reset, dict(phases=2, watchdog_cycles=20000)),
+    ("ring_reset", ring_reset, dict(phases=5, watchdog_cycles=20000)),
     ("ring", ring, dict(phases=8, watchdog_cycles=20000)),
-    ("invalidate", invalidate, dict(phases=3, l2_latency_min=50, l2_latency_max=70, busy_min=1,
+    ("invalidate", invalidate, dict(phases=6, l2_latency_min=50, l2_latency_max=70, busy_min=1,
                                     watchdog_cycles=20000)),
 ]
 
