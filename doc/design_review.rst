@@ -290,10 +290,9 @@ rows say so.
      - The cache reports for each partition whether it still holds one of
        its requests, and the top keeps a partition enabled again in reset
        until that clears.
-     - Found by reasoning over the RTL. ``+test=ring``, ``+test=ring_reset``
-       and ``+test=core_reset`` disable and enable partitions, but none
-       forces a return to be outstanding at the moment of enabling, so the
-       hold itself has no directed case yet.
+     - Found by reasoning over the RTL. ``+test=core_reset`` disables SIMD 3
+       while L2 holds its returns and enables it again. Its live bit and
+       outputs must stay low until every return has arrived.
    * - DR-20
      - The compare stage read the valid bits of the set from the compare
        address, a 256-to-1 selection that took 630 ps before the hit was
@@ -353,7 +352,8 @@ rows say so.
        partition, all taken from registers early in the cycle. ``op_avail``
        now leaves room for three picks in flight, so the output buffer holds
        five ops (four spares). One op per cycle holds with ``op_ready`` high.
-     - ``+test=workload`` (4.0 ops per cycle with the new scheduler) and
+     - ``+test=workload`` (3.997 ops per cycle with the new scheduler, which
+       cannot pick a wave with one queued op in two cycles running) and
        ``+test=backpressure``, in which the scheduler picks by the rule
        whenever it can while ``op_ready`` is low for up to 40 cycles, and
        every such pick must be accepted. The same run has the case above, a
@@ -379,9 +379,9 @@ rows say so.
      - ``+test=core_reset``: after a core reset each SIMD starts a wave in
        the first cycle in which its live bit is high, and the wave must run.
        Redirects before it are ignored. L2 holds requests when the reset
-       asserts and drops them on ``l2_live``. ``+test=ring``: a partition is
-       disabled and enabled again, with its live bit checked in every
-       cycle.
+       asserts and drops them on ``l2_live``. The same run re-enables SIMD 3
+       with returns outstanding. ``+test=ring``: a partition is disabled and
+       enabled again, with its live bit checked in every cycle.
    * - DR-26
      - Wave 3 is stopped after a branch at 0x1004. Its window holds the line
        with 0x1008, and later lines are in its fetch buffer. New code is

@@ -527,17 +527,19 @@ the runs below.
    * - ``+test=core_reset``
      - DR-25
      - A core reset with L2 requests outstanding. Each SIMD redirects a wave
-       in the first cycle in which its live bit is high, and in the cycle
-       before it.
+       in the first cycle in which its live bit is high, and SIMD 0 also in
+       the cycle before it. SIMD 3 is disabled with returns held back by L2
+       and enabled again.
      - The first redirect is ignored and the second starts the wave, which
        delivers its ops. ``l2_live`` falls at ``E2`` and rises in the first
        cycle with ``l2_ret_ready`` high, and no return is given for a dropped
-       request.
+       request. SIMD 3's live bit, ``op_avail`` and ``op_valid`` stay low
+       until every held return has arrived.
    * - ``+test=ring``
      - DR-25, DR-28
-     - A partition disabled and enabled again with a return outstanding.
-       Frames with hop 1, 2 and 3 through two nodes, the second being the
-       unit again, with ``ring_out`` fed back into ``ring_in``.
+     - A partition disabled and enabled again. Frames with hop 0 to 3
+       through two nodes, the second being the unit again, with
+       ``ring_out`` fed back into ``ring_in``.
      - Each live bit is checked in every cycle. Each node serves only its own
        frames, and every frame leaves with its hop count one lower, or 0
        unchanged.
@@ -551,8 +553,10 @@ the runs below.
      - Each wave runs the new bytes, and its lines reach L2 again.
    * - ``+test=ring_reset``
      - DR-27
-     - A ring reset alone after a ``DEPTH`` write, after an invalidate-all,
-       and in each ring cycle of a copy that carries a ``DEPTH`` write.
+     - A ring reset alone after a ``DEPTH`` write and after an
+       invalidate-all. A ring reset in each ring cycle of a copy that
+       carries a ``DEPTH`` write is not in the testbench: RTL simulation
+       cannot show a mixed capture, and no run sweeps the reset over a copy.
      - No invalidate follows: a lookup of a cached line hits with no L2
        request. Waves keep fetching at the depth last received until the
        reset values arrive.
