@@ -18,8 +18,8 @@ PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) NUM_CORES=$(PART_CORES) \
   DONT_USE_CELLS='$(PART_DONT_USE)'
 
-.PHONY: part-synth part-floorplan part-gpl part-place part-early part-abstract check-floorplan-part \
-  check-floorplan-bad part-image
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-early \
+  part-abstract check-floorplan-part check-floorplan-bad part-image
 
 part-synth:
 	$(PART_ORFS) synth
@@ -35,12 +35,24 @@ part-place:
 	$(PART_ORFS) place
 	$(PART_CHECK) --odb $(PART_RESULTS)/3_place.odb
 
+part-cts:
+	$(PART_ORFS) cts
+
+part-grt:
+	$(PART_ORFS) $(PART_RESULTS)/5_1_grt.odb
+
+part-route:
+	$(PART_ORFS) route
+
+part-final:
+	$(PART_ORFS) finish
+
 part-early:
 	cd $(PART_ROOT) && signoff run signoff/ifu_part.toml -j $(PART_CORES) --early $(PART_EARLY_ODB)
 
 # LEF and timing views for the top, one openroad session a corner, from the
-# placed database until the partition is routed
-PART_VIEW_SOURCE ?= 3_place
+# routed database and its parasitics
+PART_VIEW_SOURCE ?= 6_final
 
 part-abstract:
 	$(PART_ORFS) $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb
@@ -58,7 +70,9 @@ check-floorplan-bad:
 	  --def tests/cases/ifu_part_bad_floorplan.def --only outline macros pins
 
 # the kit's hatch patterns barely compress, so the picture is cut to a palette
+PART_IMAGE_STAGE ?= 6_final
+
 part-image:
-	cd $(PART_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(PART_RESULTS)/3_place.odb \
-	  IMAGE_PNG=$(PART_RESULTS)/3_place.png openroad -no_init -exit flow/common/layout_image.tcl
-	convert $(PART_RESULTS)/3_place.png -colors 24 PNG8:$(PART_ROOT)/runs/ifu_part-place.png
+	cd $(PART_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(PART_RESULTS)/$(PART_IMAGE_STAGE).odb \
+	  IMAGE_PNG=$(PART_RESULTS)/$(PART_IMAGE_STAGE).png openroad -no_init -exit flow/common/layout_image.tcl
+	convert $(PART_RESULTS)/$(PART_IMAGE_STAGE).png -colors 24 PNG8:$(PART_ROOT)/runs/ifu_part-$(PART_IMAGE_STAGE).png

@@ -19,7 +19,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' PART_VIEWS=$(TOP_PART_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-early check-floorplan-top top-image
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early check-floorplan-top \
+  top-image
 
 # the netlist only: the database is built by the floorplan, which needs the
 # partition's abstract
@@ -32,6 +33,18 @@ top-floorplan:
 top-place:
 	$(TOP_ORFS) place
 
+top-cts:
+	$(TOP_ORFS) cts
+
+top-grt:
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+
 top-early:
 	cd $(TOP_ROOT) && signoff run signoff/ifu.toml -j $(TOP_CORES) -D part=$(TOP_PART_VIEWS) \
 	  --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_EARLY_OUT)
@@ -40,15 +53,16 @@ check-floorplan-top:
 	cd $(TOP_ROOT) && openroad -python -exit flow/ifu/check_floorplan.py --odb $(TOP_RESULTS)/3_place.odb
 
 # save_image needs a display, so KLayout draws the picture from the DEF
-TOP_IMAGE_DEF = $(TOP_RESULTS)/3_place.def
+TOP_IMAGE_STAGE ?= 6_final
+TOP_IMAGE_DEF = $(TOP_RESULTS)/$(TOP_IMAGE_STAGE).image.def
 TOP_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram_256x128.lef fakeram7_256x34.lef) $(abspath $(TOP_PART_VIEWS))/ifu_part.lef
 
 top-image:
-	cd $(TOP_ROOT) && TOP_IMAGE_ODB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE_DEF=$(TOP_IMAGE_DEF) \
+	cd $(TOP_ROOT) && TOP_IMAGE_ODB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb TOP_IMAGE_DEF=$(TOP_IMAGE_DEF) \
 	  openroad -no_init -exit -threads $(TOP_CORES) flow/ifu/layout_image.tcl
 	cd $(TOP_ROOT) && QT_QPA_PLATFORM=offscreen klayout -zz -r flow/ifu/layout_image.py \
 	  -rd def_file=$(TOP_IMAGE_DEF) -rd lefs="$(TOP_IMAGE_LEFS)" \
 	  -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  -rd out=runs/ifu-place.png -rd width=900 -rd height=470
+	  -rd out=runs/ifu-$(TOP_IMAGE_STAGE).png -rd width=900 -rd height=470

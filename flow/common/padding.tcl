@@ -1,6 +1,12 @@
 # A clock gate's clock pin both has a setup check and passes the clock
 # straight to an output. No Liberty attribute for it reaches Tcl.
 proc is_clock_gate { master } {
+  # a hardened block's timing model is never a clock gate, and reading its
+  # arcs this way crashes
+  set db_master [[ord::get_db] findMaster $master]
+  if { $db_master ne "NULL" && [$db_master isBlock] } {
+    return 0
+  }
   set cell [sta::find_liberty_cell $master]
   if { $cell eq "" || $cell eq "NULL" } {
     return 0

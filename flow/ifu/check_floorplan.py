@@ -150,7 +150,7 @@ def clock_port(inst):
     return ""
 
 
-def next_stages(net, depth=4):
+def next_stages(net, depth=12):
     """SI pins fed by the net, also through the buffers and inverters that repair adds."""
     found = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
     if depth == 0:

@@ -85,7 +85,23 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/pre_place.tcl
 export TNS_END_PERCENT = 100
 
-# later legalizations keep the padding
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_place.tcl
+# clock tree: the top's groups are balanced to the partitions' registers,
+# and timing is repaired after that in POST_CTS_TCL
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+# The top's sinks are sparse over a wide die: small leaf clusters and
+# buffers every 80 um keep its leaf nets short. The partitions' insertion is
+# added by the post-tree balancing, not by the tree builder.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -distance_between_buffers 80 -sink_clustering_max_diameter 30 -sink_clustering_size 12
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export PART_SLOW_LIB_FILE = $(PART_SLOW_LIB)
+export HOLD_SLACK_MARGIN = 8
+
+# routing keeps the padding
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_place.tcl
-export HOLD_SLACK_MARGIN = 20
+export SKIP_REPORT_METRICS = 1
+
+# the ECO round on the routed database
+export POST_DETAIL_ROUTE_TCL = $(TOP_COMMON_DIR)/eco.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl

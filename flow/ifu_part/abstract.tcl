@@ -1,20 +1,29 @@
 # Only this corner's libraries are loaded, because with several loaded
 # write_timing_model gives every view the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
-set source $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+set source $::env(RESULTS_DIR)/$::env(VIEW_SOURCE)
 
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $source
+read_db $source.odb
 
-# flow constraints with clk_core undriven
+# flow constraints with clk_core undriven, against the built tree
 set ::SIGNOFF_MODE view
+set routed [file exists $source.spef]
+if { $routed } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PART_SDC_FILE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if { $routed } {
+  set_propagated_clock [all_clocks]
+  read_spef $source.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # Each view is written under another name and then renamed, because the
 # top's flow may read the views while they are rewritten.

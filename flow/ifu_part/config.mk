@@ -69,8 +69,18 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PART_FLOW_DIR)/pre_place.tcl
 
 # clock tree and routing
 export PRE_CTS_TCL = $(PART_FLOW_DIR)/pre_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/pre_place.tcl
+export FASTROUTE_TCL = $(PART_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/pre_global_route.tcl
 
-# Hold is repaired 20 ps past zero, because the fakeregfile inputs need about
+# Hold is repaired 8 ps past zero, because the fakeregfile inputs need about
 # 50 ps at every corner and flat timing reads a block's hold a few ps worse.
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 8
+
+# Timing is repaired after the tree in POST_CTS_TCL, once the tree is
+# balanced and the port budgets count from it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PART_FLOW_DIR)/post_cts.tcl
+export SKIP_REPORT_METRICS = 1
+
+# the ECO round on the routed database
+export POST_DETAIL_ROUTE_TCL = $(PART_COMMON_DIR)/eco.tcl

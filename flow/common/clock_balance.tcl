@@ -1,0 +1,278 @@
+# Clock gates and free registers get leaf trees of different depth. Each
+# gated group whose mean latency at the slow corner lies below the latest
+# group's gets a chain of buffers ahead of its clock gate.
+
+proc clock_group_root { iterm } {
+  set net [$iterm getNet]
+  while { 1 } {
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver $term
+      }
+    }
+    if { $driver eq "" } {
+      set bterms [$net getBTerms]
+      return [expr { [llength $bterms] ? "port:[[lindex $bterms 0] getName]" : "" }]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![string match BUF* $master] && ![string match INV* $master] } {
+      return $inst
+    }
+    foreach term [$inst getITerms] {
+      if { [$term isInputSignal] } {
+        set net [$term getNet]
+      }
+    }
+  }
+}
+
+# Latency inside a hardened block, by master, added to its clock pin's own
+set ::clock_insertion {}
+
+proc sink_insertion { iterm } {
+  set master [[$iterm getInst] getMaster]
+  if { [dict exists $::clock_insertion [$master getName]] } {
+    return [dict get $::clock_insertion [$master getName]]
+  }
+  return 0.0
+}
+
+# {pin iterm latency} for each capture clock pin of a timing check on the
+# clock, once a pin, with a block's own insertion added
+proc capture_clock_pins { scene clock } {
+  set found {}
+  set seen {}
+  set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 1e30 -scenes $scene]
+  foreach path_end $ends {
+    if { ![$path_end is_check] } {
+      continue
+    }
+    set clock_path [$path_end target_clk_path]
+    if { $clock_path eq "NULL" || [get_property [$path_end target_clk] name] ne $clock } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [$clock_path pin]]
+    if { $iterm eq "" || $iterm eq "NULL" || [dict exists $seen $iterm] } {
+      continue
+    }
+    dict set seen $iterm 1
+    lappend found [$clock_path pin] $iterm \
+      [expr { [$path_end target_clk_delay] * 1e12 + [sink_insertion $iterm] }]
+  }
+  return $found
+}
+
+# {root {count sum min max}} over the clock's sinks, clock gates left out
+proc clock_group_latency { scene { clock clk_core } } {
+  set groups {}
+  foreach {pin iterm latency} [capture_clock_pins $scene $clock] {
+    set master [[$iterm getInst] getMaster]
+    if { [is_clock_gate [$master getName]] } {
+      continue
+    }
+    set root [clock_group_root $iterm]
+    set key [expr { [string match port:* $root] || $root eq "" ? $root : [$root getName] }]
+    if { [$master isBlock] } {
+      set key "$key (macros)"
+    }
+    if { [dict exists $groups $key] } {
+      lassign [dict get $groups $key] count sum low high
+      dict set groups $key [list [incr count] [expr { $sum + $latency }] \
+        [expr { min($low, $latency) }] [expr { max($high, $latency) }]]
+    } else {
+      dict set groups $key [list 1 $latency $latency $latency]
+    }
+  }
+  return $groups
+}
+
+proc report_clock_groups { groups label } {
+  set low 1e9
+  set high -1e9
+  dict for {key value} $groups {
+    lassign $value count sum min max
+    puts [format "clock group %-48s %5d sinks  min %6.1f  mean %6.1f  max %6.1f ps" \
+      $key $count $min [expr { $sum / $count }] $max]
+    set low [expr { min($low, $min) }]
+    set high [expr { max($high, $max) }]
+  }
+  puts [format "clock sinks %s: min %.1f max %.1f skew %.1f ps" $label $low $high [expr { $high - $low }]]
+}
+
+# The input pin that a delay chain for the group goes ahead of: the clock
+# gate's clock pin, the macro's own clock pin, or the first buffer of the
+# tree builder's register tree.
+proc clock_group_handle { key } {
+  set block [ord::get_db_block]
+  if { [regexp {^(.*) \(macros\)$} $key -> root] } {
+    return ""
+  }
+  if { [regexp {^port:(.*)$} $key -> clock] } {
+    set pins [get_pins -quiet clkbuf_regs_0_$clock/A]
+    return [expr { [llength $pins] == 1 ? $pins : "" }]
+  }
+  set gate [$block findInst $key]
+  if { $gate eq "NULL" || ![is_clock_gate [[$gate getMaster] getName]] } {
+    return ""
+  }
+  return [get_pins "[$gate getName]/CLK"]
+}
+
+proc insert_clock_delay { pin stages buffer_cell } {
+  global clock_delay_count
+  if { ![info exists clock_delay_count] } {
+    set clock_delay_count 0
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set origin [[$iterm getInst] getLocation]
+  set location [list [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]]
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+      -buffer_name clock_delay_$clock_delay_count
+    incr clock_delay_count
+  }
+}
+
+# Each group or macro clock pin whose latency at the slow corner lies more
+# than the tolerance below the target gets a chain of delay buffers. The
+# target is the latest group mean unless one is given.
+proc balance_clock_groups { scene buffer_cell stage_ps tolerance_ps { target "" } } {
+  set groups [clock_group_latency $scene]
+  report_clock_groups $groups "before balancing"
+
+  if { $target eq "" } {
+    set target -1e9
+    dict for {key value} $groups {
+      lassign $value count sum
+      set target [expr { max($target, $sum / $count) }]
+    }
+  }
+
+  set inserted 0
+  dict for {key value} $groups {
+    lassign $value count sum
+    set handle [clock_group_handle $key]
+    if { $handle eq "" } {
+      continue
+    }
+    set stages [expr { int(round(($target - $sum / $count) / $stage_ps)) }]
+    if { $target - $sum / $count >= $tolerance_ps && $stages > 0 } {
+      insert_clock_delay $handle $stages $buffer_cell
+      incr inserted $stages
+    }
+  }
+
+  # Macro clock pins one by one, since each sits at its own place in the
+  # tree. A macro's clock pin loads its delay chain more than a register, so
+  # the chain grows in rounds, measured again after each.
+  for { set round 0 } { $round < 3 } { incr round } {
+    set added 0
+    foreach {pin latency} [macro_clock_latency $scene] {
+      set stages [expr { int(floor(($target - $latency) / (2.0 * $stage_ps))) }]
+      if { $target - $latency >= $tolerance_ps && $stages > 0 } {
+        insert_clock_delay $pin $stages $buffer_cell
+        incr added $stages
+      }
+    }
+    incr inserted $added
+    if { $added == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "clock balancing: target %.1f ps, %d delay buffers" $target $inserted]
+  return $inserted
+}
+
+# {pin latency} for every clock pin of a macro that is a timing check's capture clock
+proc macro_clock_latency { scene { clock clk_core } } {
+  set found {}
+  foreach {pin iterm latency} [capture_clock_pins $scene $clock] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend found $pin $latency
+    }
+  }
+  return $found
+}
+
+# A block's insertion from its timing view: the midpoint of the rising
+# min_clock_tree_path and max_clock_tree_path on its clock pin, in ps.
+proc view_insertion { liberty pin } {
+  set handle [open $liberty]
+  set text [read $handle]
+  close $handle
+  set found {}
+  set start [string first "pin(\"$pin\")" $text]
+  if { $start < 0 } {
+    utl::error FLW 945 "$liberty has no pin $pin."
+  }
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $text $start]
+    if { $at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text -> value] } {
+      utl::error FLW 946 "$liberty gives no $kind for $pin."
+    }
+    lappend found $value
+  }
+  return [expr { ([lindex $found 0] + [lindex $found 1]) / 2.0 }]
+}
+
+proc worst_path_slack { path_ends } {
+  if { ![llength $path_ends] } {
+    return ""
+  }
+  return [expr { [[lindex $path_ends 0] slack] * 1e12 }]
+}
+
+# Useful skew at SRAMs: a macro whose inputs miss setup while its outputs
+# and its input hold have room gets its clock pins delayed by whole buffer
+# stages, keeping the margin on every side. Hardened blocks with an
+# insertion are left alone.
+proc skew_macro_clocks { scene buffer_cell stage_ps margin_ps { max_stages 3 } } {
+  set inserted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] || [dict exists $::clock_insertion [$master getName]] } {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    # a search frees the path ends of the one before, so each slack is read at once
+    set in_slack [worst_path_slack [find_timing_paths -to $inputs -path_delay max -group_path_count 1 -scenes $scene]]
+    set out_slack [worst_path_slack [find_timing_paths -from $cell -path_delay max -group_path_count 1 -scenes $scene]]
+    set hold_slack 1e9
+    foreach corner $::env(CORNERS) {
+      set slack [worst_path_slack [find_timing_paths -to $inputs -path_delay min -group_path_count 1 -scenes $corner]]
+      if { $slack ne "" } {
+        set hold_slack [expr { min($hold_slack, $slack) }]
+      }
+    }
+    if { $in_slack eq "" || $out_slack eq "" } {
+      continue
+    }
+    if { $in_slack >= $margin_ps } {
+      continue
+    }
+    # a later clock also takes the same amount from hold at the inputs
+    set room [expr { min($out_slack, $hold_slack) - $margin_ps }]
+    set shift [expr { min($margin_ps - $in_slack, $room) }]
+    set stages [expr { int(ceil($shift / $stage_ps)) }]
+    if { $stages * $stage_ps > $room } {
+      incr stages -1
+    }
+    # the SRAMs stay within the registers' spread, which the skew budget covers
+    set stages [expr { min($stages, $max_stages) }]
+    if { $stages < 1 } {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+      insert_clock_delay $pin $stages $buffer_cell
+      incr inserted $stages
+    }
+    puts [format "useful skew: %s inputs %.1f ps, outputs %.1f ps, input hold %.1f ps, %d stages on each clock pin" \
+      [$inst getName] $in_slack $out_slack $hold_slack $stages]
+  }
+  return $inserted
+}

@@ -1,0 +1,78 @@
+# ECO round on the routed database, run after detailed routing: timing from
+# the extracted wires at both corners, repair of what still fails, and the
+# changed nets routed again. Fill comes after this stage.
+
+proc eco_parasitics { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_slacks { label } {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "eco %s: setup WNS %.1f ps, hold WNS %.1f ps" $label [expr { $setup * 1e12 }] [expr { $hold * 1e12 }]]
+  return [list $setup $hold]
+}
+
+# {instance {master x y}} for every instance
+proc eco_snapshot { } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [concat [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $found
+}
+
+set_propagated_clock [all_clocks]
+eco_parasitics 5_2_eco_before
+lassign [eco_slacks "before"] setup hold
+if { $setup >= 0 && $hold >= 0 } {
+  puts "eco: nothing to repair"
+  return
+}
+
+set before [eco_snapshot]
+
+# SRAM inputs that miss setup take their clock later where the outputs allow
+source [file dirname [info script]]/padding.tcl
+source [file dirname [info script]]/clock_balance.tcl
+skew_macro_clocks slow BUFx2_ASAP7_75t_L 25 10
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# nets of every new, resized or moved instance lose their wires and are
+# routed again from new guides
+set block [ord::get_db_block]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [concat [[$inst getMaster] getName] [$inst getLocation]]
+  if { ![dict exists $before $name] || [dict get $before $name] ne $now } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+global_route -start_incremental
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: [dict size $changed] nets routed again"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+eco_parasitics 5_2_eco_after
+eco_slacks "after"

@@ -1,0 +1,39 @@
+source [file dirname [info script]]/padding.tcl
+source [file dirname [info script]]/clock_balance.tcl
+source [file dirname [info script]]/scan_hold.tcl
+
+# After the tree: delay ahead of early groups, judged with the tree's own
+# wires, then the SDC again so that port budgets count from the built tree,
+# useful skew at SRAMs, delay on the scan inputs, and the usual timing repair.
+proc finish_clock_tree { sdc } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  if { [balance_clock_groups slow BUFx2_ASAP7_75t_L 20 10] > 0 } {
+    pad_listed_cells
+    detailed_placement
+    estimate_parasitics -placement
+    report_clock_groups [clock_group_latency slow] "after balancing, slow"
+    report_clock_groups [clock_group_latency fast] "after balancing, fast"
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  if { [skew_macro_clocks slow BUFx2_ASAP7_75t_L 25 10] > 0 } {
+    pad_listed_cells
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  if { [repair_scan_hold BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN)] > 0 } {
+    pad_listed_cells
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+}

@@ -1,0 +1,3 @@
+source $::env(PART_COMMON_DIR)/post_cts.tcl
+
+finish_clock_tree $::env(PART_SDC_FILE)

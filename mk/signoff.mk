@@ -1,0 +1,29 @@
+# Every level from a clean checkout to GDS, the ECO round included, then
+# sign-off and the project's own checks. The partition's views are written
+# from its routed database before the top is built on them. A level that
+# misses a check still lets the rest run, and the target fails at the end
+# if anything did.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FAILED = $(BUILD)/signoff.failed
+
+.PHONY: signoff build-part build-top signoff-part signoff-top own-checks
+
+signoff: signoff-part signoff-top own-checks
+	@if test -e $(SIGNOFF_FAILED); then cat $(SIGNOFF_FAILED); rm -f $(SIGNOFF_FAILED); exit 1; fi
+
+build-part:
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) part-final PART_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) part-abstract PART_VIEW_SOURCE=6_final PART_CORES=$(SIGNOFF_JOBS)
+
+build-top: build-part
+	$(MAKE) top-final TOP_CORES=$(SIGNOFF_JOBS)
+
+signoff-part: build-part
+	signoff run signoff/ifu_part.toml -j $(SIGNOFF_JOBS) || echo "signoff ifu_part" >> $(SIGNOFF_FAILED)
+
+signoff-top: build-top signoff-part
+	signoff run signoff/ifu.toml -j $(SIGNOFF_JOBS) || echo "signoff ifu" >> $(SIGNOFF_FAILED)
+
+own-checks: build-top signoff-top
+	$(MAKE) -k check-own sims check-own-bad sim-own-bad || echo "own checks" >> $(SIGNOFF_FAILED)

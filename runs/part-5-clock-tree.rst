@@ -1,0 +1,78 @@
+Partition clock tree, balancing and scan hold
+=============================================
+
+:stage: clock tree synthesis and timing repair, then global routing
+:commit: working tree on 9dba4e7 (RTL of b6d945d), in build/ifu_part
+:date: 2026-12-20
+
+The partition was synthesized again for the review changes (30,609 cells,
+9,330 flops) and placed at 63 steps (108.864 x 129.6 um, 47.5% starting
+utilization). The tree step now runs the stock tree builder and then a hook
+of the project (``flow/common/post_cts.tcl``) before any repair.
+
+Balancing
+---------
+
+The stock tree gives each clock gate its own leaf tree and balances them
+against the free registers only coarsely. Latency at SS, measured on the
+capture side of every timing check (early, with 5% OCV)::
+
+    clock sinks before balancing: min 284.8 max 403.1 skew 118.4 ps
+    clock group u_fetch_buffer/u_return_gate/u_icg   256 sinks  mean 286.3
+    clock group port:clk_core                       1501 sinks  mean 359.9
+
+The hook puts a chain of BUFx2 stages ahead of each early clock gate, sized
+from its group's mean against the latest group, and measures again::
+
+    clock balancing: target 359.9 ps, 54 delay buffers
+    clock sinks after balancing, slow: min 326.7 max 404.8 skew 78.2 ps
+    clock sinks after balancing, fast: min 194.3 max 259.5 skew 65.2 ps
+
+The remaining spread is within the free-register group itself (348 to
+403 ps) and at the SRAM clock pins.
+
+Scan hold
+---------
+
+With the clock built, about 5,700 scan inputs at FF and 3,600 at SS missed
+hold by a few ps: each is fed straight from its neighbour's QN, and
+neighbours along a chain stitched by location often belong to different
+gate groups. Repairing them one endpoint at a time ran at about 100
+endpoints a minute (5,800 endpoints in the first attempt). The hook now
+inserts one BUFx2 on every such scan input in passes, timing both corners
+once a pass, and leaves the rest to ``repair_timing``::
+
+    scan hold: 13627 delay buffers on scan inputs
+    [INFO RSZ-0046] Found 795 endpoints with hold violations.
+
+The 13,627 buffers are the cost of chains that cross gate groups. A chain
+order that keeps to one group would need far fewer.
+
+Setup after the tree
+--------------------
+
+One path misses: the pick pin to the read enable of the high queue SRAM,
+-28.9 ps at SS after repair. The SRAM's read clock arrives about 70 ps
+before the mean register arrival that the port budget counts from. Delaying
+it (useful skew) was tried and undone: with four stages the pick input's
+hold at the same SRAM failed by 119 ps, because the pick path is both the
+setup and the hold path. The hook now delays an SRAM only within the hold
+slack of its inputs, which leaves the queue SRAMs as they are.
+
+Global routing
+--------------
+
+With the platform's 0.25 adjustment on every layer, global routing failed
+with 654 overflows, all in M5 and M6 over the east fetch SRAM pair, where
+128 return pins on the north edge stand over the SRAMs and their nets can
+only cross the SRAM tops on M5 and M6::
+
+    M5   336153   45223   13.45%   1 / 2 / 159
+    M6   227481   29843   13.12%   4 / 0 / 411
+
+The adjustment on M5 and M6 was lowered (0.10 and 0.0, with 13% use of both
+layers over the block); the floorplan had stored the platform's values, so
+the global-route hook reads them again. With 0.10 on both, 339 overflows
+remained, 319 of them on M6.
+
+Not checked in this record: detailed routing and every sign-off figure.
