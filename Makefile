@@ -18,7 +18,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py --out tests/cases
 
 bench:
-	signoff run signoff/ifu.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/ifu.toml -j $(JOBS) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 mutants:
 	signoff run signoff/ifu.toml -j $(JOBS) --only mutants --out $(BUILD)/signoff/mutants

@@ -91,6 +91,7 @@ VDD = [
   ["M9", 312.5, 25.0], ["M9", 312.5, 75.0], ["M9", 312.5, 125.0], ["M9", 312.5, 175.0], ["M9", 312.5, 225.0],
   ["M9", 362.5, 25.0], ["M9", 362.5, 75.0], ["M9", 362.5, 125.0], ["M9", 362.5, 175.0], ["M9", 362.5, 225.0],
   ["M9", 412.5, 25.0], ["M9", 412.5, 75.0], ["M9", 412.5, 125.0], ["M9", 412.5, 175.0], ["M9", 412.5, 225.0],
+  ["M9", 462.5, 25.0], ["M9", 462.5, 75.0], ["M9", 462.5, 125.0], ["M9", 462.5, 175.0], ["M9", 462.5, 225.0],
 ]
 VSS = [
   ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0],

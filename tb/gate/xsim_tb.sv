@@ -39,6 +39,8 @@ module xsim_tb;
   logic         rst_ring_n = 1'b0;
   logic [15:0]  pick [4];
   logic [15:0]  op_avail [4];
+  logic         live [4];
+  logic         l2_live;
   logic         op_valid [4];
   logic [3:0]   op_wave [4];
   logic [127:0] op_data [4];
@@ -69,6 +71,7 @@ module xsim_tb;
     .simd0_redirect_valid (redirect_valid[0]),
     .simd0_redirect_wave  (redirect_wave[0]),
     .simd0_redirect_pc    (redirect_pc[0]),
+    .simd0_live           (live[0]),
     .simd1_pick           (pick[1]),
     .simd1_op_avail       (op_avail[1]),
     .simd1_op_valid       (op_valid[1]),
@@ -78,6 +81,7 @@ module xsim_tb;
     .simd1_redirect_valid (redirect_valid[1]),
     .simd1_redirect_wave  (redirect_wave[1]),
     .simd1_redirect_pc    (redirect_pc[1]),
+    .simd1_live           (live[1]),
     .simd2_pick           (pick[2]),
     .simd2_op_avail       (op_avail[2]),
     .simd2_op_valid       (op_valid[2]),
@@ -87,6 +91,7 @@ module xsim_tb;
     .simd2_redirect_valid (redirect_valid[2]),
     .simd2_redirect_wave  (redirect_wave[2]),
     .simd2_redirect_pc    (redirect_pc[2]),
+    .simd2_live           (live[2]),
     .simd3_pick           (pick[3]),
     .simd3_op_avail       (op_avail[3]),
     .simd3_op_valid       (op_valid[3]),
@@ -96,7 +101,9 @@ module xsim_tb;
     .simd3_redirect_valid (redirect_valid[3]),
     .simd3_redirect_wave  (redirect_wave[3]),
     .simd3_redirect_pc    (redirect_pc[3]),
+    .simd3_live           (live[3]),
     .l2_req_valid         (l2_req_valid),
+    .l2_live              (l2_live),
     .l2_req_ready         (l2_req_ready),
     .l2_req_addr          (l2_req_addr),
     .l2_ret_valid         (l2_ret_valid),
@@ -145,12 +152,14 @@ module xsim_tb;
       for (int n = 0; n < 4; n++) begin
         if ($isunknown(op_avail[n])) unknown($sformatf("simd%0d_op_avail", n), $sformatf("%h", op_avail[n]));
         if ($isunknown(op_valid[n])) unknown($sformatf("simd%0d_op_valid", n), $sformatf("%h", op_valid[n]));
+        if ($isunknown(live[n])) unknown($sformatf("simd%0d_live", n), $sformatf("%h", live[n]));
         if (op_valid[n] === 1'b1 && $isunknown(op_wave[n])) unknown($sformatf("simd%0d_op_wave", n), $sformatf("%h", op_wave[n]));
         if (op_valid[n] === 1'b1 && $isunknown(op_data[n])) unknown($sformatf("simd%0d_op_data", n), $sformatf("%h", op_data[n]));
       end
       if ($isunknown(l2_req_valid)) unknown("l2_req_valid", $sformatf("%h", l2_req_valid));
       if (l2_req_valid === 1'b1 && $isunknown(l2_req_addr)) unknown("l2_req_addr", $sformatf("%h", l2_req_addr));
       if ($isunknown(l2_ret_ready)) unknown("l2_ret_ready", $sformatf("%h", l2_ret_ready));
+      if ($isunknown(l2_live)) unknown("l2_live", $sformatf("%h", l2_live));
     end
   end
 
