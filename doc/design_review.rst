@@ -243,8 +243,8 @@ rows say so.
      - minor
      - The outline is sized by the plan's definition of utilization, with
        halos and margin, from the synthesized netlist (see DR-22).
-     - ``scripts/check_floorplan.py`` in CI (utilization item), 47.9% in
-       partition run 4. ``make check-floorplan-bad`` shows it failing on a
+     - ``scripts/check_floorplan.py`` in CI (utilization item), 47.5% in
+       partition run 5. ``make check-floorplan-bad`` shows it failing on a
        bad floorplan.
    * - DR-16
      - The I/O placer's default layers put ``clk_core`` on M4 at the top's
@@ -319,10 +319,12 @@ rows say so.
        112.32 by 129.6 um outline (partition run 1). The 12-wave netlist read
        44.4% on it (partition run 3), against the target of 48%.
      - moderate
-     - ``WAVES`` is 12, and the partition is 105.408 by 129.6 um (61 by 75
-       steps) at 47.9% (partition run 4). The floorplan check holds the value
-       between 46% and 48%. The die follows from the partition's LEF and is
-       456.192 by 241.92 um, 1.886:1.
+     - ``WAVES`` is 12, and the partition was 105.408 by 129.6 um (61 by 75
+       steps) at 47.9% (partition run 4). The logic of DR-24 to DR-26 widened
+       it to 108.864 by 129.6 um (63 by 75 steps) at 47.5% (partition run 5).
+       The floorplan check holds the value between 46% and 48%. The die
+       follows from the partition's LEF and is 470.016 by 241.92 um,
+       1.943:1.
      - ``scripts/check_floorplan.py`` in CI. ``flow/ifu/check_floorplan.py``
        checks the die against the rules of the floorplan script.
    * - DR-23

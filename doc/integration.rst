@@ -14,14 +14,15 @@ Outline and placement
 ---------------------
 
 The outline follows from the partition's size by the rules of the plan (Die
-and placement grid). The figures below are those of top run 4.
+and placement grid) and has been fixed since the RTL freeze. The top's
+floorplan check reads the same figures on the placed database.
 
 ================================  ==========================================
 item                              value
 ================================  ==========================================
-outline                           456.192 um by 241.92 um (1.886:1)
-partitions                        105.408 um by 129.6 um, origins at
-                                  x = 5.184 + 114.048n um, y = 6.912 um
+outline                           470.016 um by 241.92 um (1.943:1)
+partitions                        108.864 um by 129.6 um, origins at
+                                  x = 5.184 + 117.504n um, y = 6.912 um
 origin                            a multiple of 1.728 um in x and y on the
                                   chip's grid
 orientation                       R0 or MX, so that the reserved M7 tracks keep
@@ -30,7 +31,7 @@ signal layers                     M1 to M7 (partitions M1 to M6)
 supply layers                     M8 and M9 straps, pins on M9
 reserved for the chip             M7 tracks at x = 0.208 + 0.256j um from
                                   the block's west edge (every fourth track,
-                                  1,782 of 7,128)
+                                  1,836 of 7,344)
 ================================  ==========================================
 
 The chip may route its own buses over the block on the reserved M7 tracks and
@@ -44,7 +45,7 @@ Pins
 edge     pins                                                    layer
 =======  ======================================================  ========
 south    ``simd<n>_*``, each SIMD within the span of             M5
-         ``u_part<n>`` (x from 5.184 + 114.048n um, 105.408 um
+         ``u_part<n>`` (x from 5.184 + 117.504n um, 108.864 um
          wide), in the pin order
 north    ``l2_*``, over the cache SRAM row                       M5
 west     ``rst_core_n``, ``rst_ring_n``, ``clk_ring``,           M4
@@ -63,7 +64,7 @@ order, the pick and ``op_avail`` pins must stay at the middle of the span,
 because the pick path has about 9 ps to spare once clocks are propagated.
 
 The partition's own pins are on M5 on its north and south edges, with
-``clk_core`` on M6 at the middle of the north edge (52.704 um) and
+``clk_core`` on M6 at the middle of the north edge (54.432 um) and
 ``rst_core_n`` on the south edge beside ``op_avail``. Its supply pins are its
 M6 straps.
 
@@ -80,7 +81,9 @@ block supply pins      M9 straps, 1.6 um wide, each net's 25 um apart (VDD
                        west edge)
 bumps (assumed)        each rail's 50 um apart on M9, VDD at (12.5 + 50i,
                        25 + 50j) um and VSS at (50i, 50j) um from the block's
-                       south-west corner, given to sign-off as its sources
+                       south-west corner where the M9 strap lies wholly in
+                       the core, 50 VDD and 36 VSS, given to sign-off as its
+                       sources
 partition supply pins  24 VDD and 24 VSS M6 straps, 0.288 um wide, at a
                        5.376 um pitch on the M6 tracks, the first VSS strap
                        at y = 1.744 um and each VDD strap 0.384 um above its
@@ -179,11 +182,11 @@ Hand-off
      - not yet produced
      - not yet produced
    * - LEF
-     - from the placed database (``make part-abstract``, partition run 4),
+     - from the placed database (``make part-abstract``, partition run 5),
        with the M6 straps as supply pins
      - not yet produced
    * - Liberty, SS, TT and FF
-     - from the placed database with ideal clocks (partition run 4), to be
+     - from the placed database with ideal clocks (partition run 5), to be
        written again from the routed database
      - not yet produced
    * - netlist
@@ -216,11 +219,11 @@ Known limitations
   is an estimate.
 - Four ops per cycle hold only while the fetched bytes per delivered op
   average at most 8. Code heavy in literals delivers fewer.
-- The outline is 1.886:1, because the partition height, the band and the
-  SRAM row fix the height while the narrower partition shortened the width.
+- The outline is 1.943:1 rather than 2:1. The partition height, the band and
+  the SRAM row fix the height, and the partition is narrower than the planned
+  112.32 um.
 - ``clk_ring`` is placed on M4 at the west edge, while the clock layer rule
   allows a trunk at the top only on M6 and M7.
-- The assumed VDD bumps at x = 462.5 um lie outside the 456.192 um outline.
 - A reset pin that changes within the setup and hold window of its
   synchronizer's first flop can be seen one edge later than the "Interface"
   document states. The SIMDs and L2 follow ``simd<n>_live`` and ``l2_live``,

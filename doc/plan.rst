@@ -308,19 +308,19 @@ Floorplan
 Top
 ~~~
 
-The die is 456.192 um by 241.92 um (264 by 140 steps of 1.728 um, 1.886:1).
+The die is 470.016 um by 241.92 um (272 by 140 steps of 1.728 um, 1.943:1).
 ``flow/ifu/floorplan.py`` derives it from the partition's LEF, as set out
-under Die and placement grid. The four partitions stand in a row 6.912 um
-above the south edge with 8.64 um channels that hold no cells. Top run 4 was
-the first on this outline.
+under Die and placement grid, and ``flow/ifu/check_floorplan.py`` checks the
+placed database against the same rules. The four partitions stand in a row
+6.912 um above the south edge with 8.64 um channels that hold no cells.
 
 ==============  ============  ============
 instance        x origin, um  y origin, um
 ==============  ============  ============
 ``u_part0``     5.184         6.912
-``u_part1``     119.232       6.912
-``u_part2``     233.28        6.912
-``u_part3``     347.328       6.912
+``u_part1``     122.688       6.912
+``u_part2``     240.192       6.912
+``u_part3``     357.696       6.912
 ==============  ============  ============
 
 The strip between the south edge and the partitions holds the top's port
@@ -333,11 +333,12 @@ The reset, clock, scan and ring pins are on the west edge above the partition
 row. The north and south pins are on M5, and the west pins on M4 except
 ``clk_core``, which is on M6.
 
-The cache's ten SRAMs form one row, 203.46 um wide and centred on the die,
-with their bottom edge at y = 155.52 um. No SRAM is rotated, because their
-pins are on M4. The data SRAMs stand in facing pairs, chunk ``c`` of way 0 (MY)
-facing chunk ``c`` of way 1 (R0) across an 8.64 um pin channel, which holds the
-way select and the fill write data of that chunk. The order from west to east
+The cache's ten SRAMs form one row, 203.46 um wide, with their bottom edge at
+y = 155.52 um. The row starts at x = 133.272 um, which centres it on the die
+to the nearest site. No SRAM is rotated, because their pins are on M4. The
+data SRAMs stand in facing pairs, chunk ``c`` of way 0 (MY) facing chunk
+``c`` of way 1 (R0) across an 8.64 um pin channel, which holds the way select
+and the fill write data of that chunk. The order from west to east
 is chunk 0, chunk 1, the tag pair, chunk 2 and chunk 3. Each SRAM has a
 1.08 um halo. The 768 valid and LRU flops are kept in the column of the tag
 pair, from the band to the top of the core, next to the tag compare.
@@ -352,7 +353,7 @@ end of the band.
 Partition
 ~~~~~~~~~
 
-The partition outline is 105.408 um by 129.6 um (61 by 75 steps of 1.728 um,
+The partition outline is 108.864 um by 129.6 um (63 by 75 steps of 1.728 um,
 480 rows), with a core margin of 24 sites (1.296 um) in x and four rows
 (1.08 um) in y. Data flows from north to south.
 
@@ -361,7 +362,7 @@ The partition outline is 105.408 um by 129.6 um (61 by 75 steps of 1.728 um,
   10.648 um channel. The wave state sits between the pairs.
 - The align window array fills the middle, with the decoder below it.
 - The two queue SRAMs sit at the middle of the south edge (y = 1.104 um),
-  facing each other across a 12.96 um channel centred at x = 52.704 um that
+  facing each other across a 12.96 um channel centred at x = 54.432 um that
   holds the pick AND-OR and the read address drivers.
 - Every SRAM has a 1.08 um halo, which is a hard placement blockage.
 
@@ -418,7 +419,7 @@ partition's west edge and is snapped to the tracks of its layer.
      - ``fill_ret_data[255:128]``, over the east pair
    * - north
      - M6
-     - 52.704
+     - 54.432
      - 
      - ``clk_core``
 
@@ -447,12 +448,15 @@ lies six tracks (0.384 um) above its VSS strap, which gives 24 straps of each
 net. The top reads their pitch and phase from the partition's LEF. Its own M6
 straps continue them, and its M8 straps (pitch 10.752 um) lie over the VDD
 strap of every other M6 pair and the VSS strap of the pairs between. Stacked
-vias join M6 to M8 and their M7 landings avoid the reserved M7 tracks. Top
-run 4 placed 4,940 VDD and 4,720 VSS stacks. The M9 straps of each net are
-25 um apart (VDD centres at 12.5 + 25i um, VSS at 25 + 25i um from the die's
-west edge), under the chip's bumps, which are assumed 50 um apart for each
-rail and are given to sign-off as its sources. The drop budget and macro power
-are derived under Static IR drop.
+vias join M6 to M8 and their M7 landings avoid the reserved M7 tracks. The
+flow places 5,055 VDD and 4,852 VSS stacks on the present die. The M9 straps
+of each net are 25 um apart (VDD centres at 12.5 + 25i um, VSS at 25 + 25i um
+from the die's west edge), under the chip's bumps, which are assumed 50 um
+apart for each rail and are given to sign-off as its sources.
+``flow/ifu/power_bumps.py`` writes the bumps from the die and keeps those
+whose M9 strap lies wholly inside the core. The die holds 50 VDD bumps in ten
+columns (x = 12.5 to 462.5 um) and 36 VSS bumps in nine (x = 50 to 450 um).
+The drop budget and macro power are derived under Static IR drop.
 
 Manufacturability rules
 -----------------------
@@ -469,10 +473,12 @@ query, and they only tighten the kit.
   muxes.
 - M7 track ``k``, counted from 0 at the die's west edge, is reserved when
   ``k mod 4 = 3``. The M7 tracks lie at x = 0.016 + 0.064k um, so the reserved
-  ones lie at x = 0.208 + 0.256j um. The die holds 7,128 M7 tracks, of which
-  1,782 are reserved, removed from the routing grid and obstructed.
-  Partitions route only up to M6, so the rule acts at the top, and every copy
-  of the partition has the same abstract.
+  ones lie at x = 0.208 + 0.256j um. The last track that fits in the
+  470.016 um die is k = 7,343 (x = 469.968 um), so the die holds 7,344 M7
+  tracks. Of these 1,836 are reserved, removed from the routing grid and
+  obstructed, which leaves 5,508 for routing. Partitions route only up to M6,
+  so the rule acts at the top, and every copy of the partition has the same
+  abstract.
 
 A rule report on each final routed database counts signal segments on reserved
 tracks, clock trunk segments off their layers and listed cells without
@@ -582,17 +588,17 @@ flops are set mostly by its window. The planned figure for the rest scales the
 wave state of the first estimate (1,800 flops at 16 waves) to 12 waves.
 
 ======================================  ============  ====================
-partition flops                         planned       partition run 4
+partition flops                         planned       partition run 5
 ======================================  ============  ====================
 align window, 12 waves x 2 x 256        6,144         6,144
 wave state                              1,350
 pipeline and queue control              1,500
-all but the window                      2,850         3,040
-total                                   8,994         9,184
+all but the window                      2,850         3,186
+total                                   8,994         9,330
 ======================================  ============  ====================
 
-The flops take 9,184 x 0.3645 = 3,348 um2. The other 20,083 cells, the 51
-clock gates included, take 2,021 um2, about 0.10 um2 each, which is why the
+The flops take 9,330 x 0.3645 = 3,401 um2. The other 21,279 cells, the 51
+clock gates included, take 2,132 um2, about 0.10 um2 each, which is why the
 cell count is above the plan while the area is close to it.
 
 .. list-table::
@@ -607,10 +613,10 @@ cell count is above the plan while the area is close to it.
      - 24,000
      - 11,492 at 16 waves
      - 5,600 um2
-   * - ``ifu_part``, ORFS synthesis (partition run 4)
-     - 29,267
-     - 9,184
-     - 5,369 um2
+   * - ``ifu_part``, ORFS synthesis (partition run 5)
+     - 30,609
+     - 9,330
+     - 5,533 um2
    * - ``ifu`` own cells, planned
      - 12,000
      - about 4,100
@@ -624,9 +630,9 @@ cell count is above the plan while the area is close to it.
      - about 50,000
      - about 24,800 um2
    * - unit, four partitions (synthesis) and the top (top run 4)
-     - 141,748
-     - 41,125
-     - 24,976 um2
+     - 147,116
+     - 41,709
+     - 25,630 um2
 
 The trial synthesis with Yosys and ABC alone, before port buffers and scan,
 counted 23,891 cells at 12 waves (see Wave slots). The flow's synthesis keeps
@@ -649,22 +655,22 @@ width to the narrowest whole step at or under 48%.
 =========================================  =============
 item                                       value
 =========================================  =============
-outline, 61 x 75 steps                     105.408 x 129.6 um
-core, 102.816 x 127.44 um                  13,103 um2
+outline, 63 x 75 steps                     108.864 x 129.6 um
+core, 106.272 x 127.44 um                  13,543 um2
 four ``fakeregfile_64x64``, 8.36 x 28.0    936 um2
 two ``fakeregfile_128x64``, 8.36 x 33.6    562 um2
 1.08 um halos, clipped at the core edge    394 um2
-free core area                             11,211 um2
-rows in the placed database                11,204 um2
-cell area with scan flops                  5,369 um2
-starting utilization                       47.9%
-at 60 steps                                48.9%
+free core area                             11,652 um2
+rows in the placed database                11,645 um2
+cell area with scan flops                  5,533 um2
+starting utilization                       47.5%
+at 62 steps                                48.4%
 =========================================  =============
 
-The utilization and the rows are those of partition run 4. On the planned
-outline of 112.32 um (65 steps) the same netlist read 44.4% (partition run 3),
-and the 16-wave netlist 55.2% (partition run 1). Cells after placement fill
-46.9% of the core (partition run 4).
+The utilization and the rows are those of partition run 5. The outline
+widened from 61 to 63 steps when the late picks, live outputs and invalidate
+marks of the second review (the "Design review" document, DR-24 to DR-26)
+added logic to the partition.
 
 Die and placement grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -686,21 +692,22 @@ figure                              rule and value
 west margin                         3 steps, 5.184 um
 channel                             5 steps, 8.64 um (limit 10 um)
 east margin                         2 steps, 3.456 um
-die width                           5.184 + 4 x 105.408 + 3 x 8.64 + 3.456
-                                    = 456.192 um (264 steps)
-partition pitch                     105.408 + 8.64 = 114.048 um (66 steps)
+die width                           5.184 + 4 x 108.864 + 3 x 8.64 + 3.456
+                                    = 470.016 um (272 steps)
+partition pitch                     108.864 + 8.64 = 117.504 um (68 steps)
+partition x origins                 5.184 + 117.504n um
 partition y origin                  4 steps, 6.912 um
 partition top edge                  6.912 + 129.6 = 136.512 um
 SRAM row bottom edge                11 steps above it, 155.52 um
 die height                          155.52 + 84.0 (SRAM) + 1.08 (halo) +
                                     1.08 (core margin) = 241.68 um, rounded
                                     up to 241.92 um (140 steps)
-aspect                              1.886:1
+aspect                              470.016 / 241.92 = 1.943:1
 core margin                         1.08 um on every side
 ==================================  =========================================
 
 The height cannot follow the width down, because the partition height, the
-band and the SRAM row fix it, so the die is 1.886:1 rather than the 2:1 of
+band and the SRAM row fix it, so the die is 1.943:1 rather than the 2:1 of
 the planned 112.32 um partition. A y origin of 6 um would put the
 partitions' M6 pins and straps 0.048 um off the top's M6 tracks, so the
 nearest grid step, 6.912 um, is used. The SRAM row's bottom edge at
@@ -1027,3 +1034,12 @@ cell area                       5,600 um2    5,428 um2   4,264 um2
 
 The partition outline is derived from the 12-wave netlist of the flow under
 Partition outline, and is fixed at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The partition
+outline is fixed at 108.864 um by 129.6 um and the die at 470.016 um by
+241.92 um. From then on an RTL change must have a reason from a run record or
+other report, a review or a failing test, and its commit message names that
+reason.
