@@ -70,9 +70,19 @@ only cross the SRAM tops on M5 and M6::
     M5   336153   45223   13.45%   1 / 2 / 159
     M6   227481   29843   13.12%   4 / 0 / 411
 
-The adjustment on M5 and M6 was lowered (0.10 and 0.0, with 13% use of both
-layers over the block); the floorplan had stored the platform's values, so
-the global-route hook reads them again. With 0.10 on both, 339 overflows
-remained, 319 of them on M6.
+The floorplan had stored the platform's values, so the global-route hook now
+reads the project's adjustments again. With 0.10 on M5 and M6, 339
+overflows remained, 319 of them on M6; with 0.10 on M5 and none on M6 the
+router reported none::
+
+    M5    380358    47555   12.50%   0 / 0 / 0
+    M6    336039    32612    9.70%   0 / 0 / 0
+    Total 1771576  474935   26.81%   0 / 0 / 0
+
+The stock repair after global routing then ran (setup -23.5 ps at the queue
+SRAM's read enable, 834 hold endpoints), but the incremental global route
+that follows it had written nothing for 54 minutes when it was stopped.
+Repair after global routing is now left to the ECO round on the extracted
+wires (``SKIP_INCREMENTAL_REPAIR = 1``).
 
 Not checked in this record: detailed routing and every sign-off figure.

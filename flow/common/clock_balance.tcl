@@ -75,7 +75,9 @@ proc clock_group_latency { scene { clock clk_core } } {
     }
     set root [clock_group_root $iterm]
     set key [expr { [string match port:* $root] || $root eq "" ? $root : [$root getName] }]
-    if { [$master isBlock] } {
+    if { [dict exists $::clock_insertion [$master getName]] } {
+      set key "$key (blocks)"
+    } elseif { [$master isBlock] } {
       set key "$key (macros)"
     }
     if { [dict exists $groups $key] } {
@@ -107,7 +109,7 @@ proc report_clock_groups { groups label } {
 # tree builder's register tree.
 proc clock_group_handle { key } {
   set block [ord::get_db_block]
-  if { [regexp {^(.*) \(macros\)$} $key -> root] } {
+  if { [regexp {^(.*) \((macros|blocks)\)$} $key -> root] } {
     return ""
   }
   if { [regexp {^port:(.*)$} $key -> clock] } {
@@ -126,9 +128,10 @@ proc insert_clock_delay { pin stages buffer_cell } {
   if { ![info exists clock_delay_count] } {
     set clock_delay_count 0
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set origin [[$iterm getInst] getLocation]
-  set location [list [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]]
+  # at the pin itself, since a macro's origin can lie far from its clock pin
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
   for { set stage 0 } { $stage < $stages } { incr stage } {
     insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
       -buffer_name clock_delay_$clock_delay_count

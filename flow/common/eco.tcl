@@ -28,6 +28,9 @@ proc eco_snapshot { } {
   return $found
 }
 
+# the routed database as it stands, to start again from if the round fails
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+
 set_propagated_clock [all_clocks]
 eco_parasitics 5_2_eco_before
 lassign [eco_slacks "before"] setup hold

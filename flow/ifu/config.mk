@@ -89,9 +89,10 @@ export TNS_END_PERCENT = 100
 # and timing is repaired after that in POST_CTS_TCL
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 # The top's sinks are sparse over a wide die: small leaf clusters and
-# buffers every 80 um keep its leaf nets short. The partitions' insertion is
-# added by the post-tree balancing, not by the tree builder.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# buffers every 80 um keep its leaf nets short. The tree builder takes the
+# partitions' insertion from their views and delays the top's own tree to
+# match, and the post-tree balancing evens out the rest.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers 80 -sink_clustering_max_diameter 30 -sink_clustering_size 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
@@ -105,3 +106,8 @@ export SKIP_REPORT_METRICS = 1
 # the ECO round on the routed database
 export POST_DETAIL_ROUTE_TCL = $(TOP_COMMON_DIR)/eco.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
+
+# Repair after global routing is left to the ECO round on extracted wires:
+# the incremental global route after that repair ran for over 50 minutes on
+# the partition without finishing.
+export SKIP_INCREMENTAL_REPAIR = 1

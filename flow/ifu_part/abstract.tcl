@@ -8,17 +8,20 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $source.odb
 
-# flow constraints with clk_core undriven, against the built tree
+# flow constraints with clk_core undriven, against the built tree from the
+# clock tree stage on
 set ::SIGNOFF_MODE view
-set routed [file exists $source.spef]
-if { $routed } {
+set built [string match {[456]_*} $::env(VIEW_SOURCE)]
+if { $built } {
   set ::clock_tree_built 1
 }
 read_sdc $::env(PART_SDC_FILE)
+if { $built } {
+  set_propagated_clock [all_clocks]
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { $routed } {
-  set_propagated_clock [all_clocks]
+if { [file exists $source.spef] } {
   read_spef $source.spef
 } else {
   set_wire_rc -clock -layer M5

@@ -84,3 +84,8 @@ export SKIP_REPORT_METRICS = 1
 
 # the ECO round on the routed database
 export POST_DETAIL_ROUTE_TCL = $(PART_COMMON_DIR)/eco.tcl
+
+# Repair after global routing is left to the ECO round on extracted wires:
+# the incremental global route after that repair ran for over 50 minutes on
+# the partition without finishing.
+export SKIP_INCREMENTAL_REPAIR = 1
