@@ -10,105 +10,113 @@ cache, refill arbiter, four 256-bit return buses, register ring node). The
 specification is in `doc/`: the plan, the interface, the instruction set, the
 cache protocol, the design review table and the integration notes.
 
-![partition ifu_part after detailed placement](runs/ifu_part-place.png)
+![partition ifu_part after its clock tree](runs/ifu_part-4_cts.png)
 
-The top after detailed placement, with the four partitions as black boxes, is
-in `runs/ifu-place.png`.
+The top after its clock tree, with the four partitions as outlines under the
+cache's SRAM row, is in `runs/ifu-4_cts.png`.
 
-The design is **not signed off**. This state is the trial netlist: the whole
-RTL and testbench, both levels placed at 850 MHz, with clock trees, routing,
-GDS and the sign-off runs still to come. Open items are listed in
-`signoff/pending` and below.
+The design is **not signed off**. The RTL is frozen (see the plan, RTL
+freeze): the partition outline is 108.864 x 129.6 um and the die 470.016 x
+241.92 um (0.1137 mm2). This state is the first full pass up to routing:
+both levels have clock trees balanced by the project's own step, timing
+repaired after the tree, and global routing; the partition's detailed
+routing and the top's global routing were still running when this state
+landed, so neither level has GDS or a full `signoff` run yet. Open items are
+listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Timing figures are at SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV
-(10% on the typical-only SRAM views) and 35 ps setup uncertainty, with ideal
-clocks and placement parasitics. They are estimates until the routed runs.
+Timing figures are at SS (0.63 V, 100 C) with 5% OCV (10% on the
+typical-only SRAM views), from placement parasitics after the clock tree.
+They are estimates until the routed runs. Clock latencies are measured on
+the capture side of every timing check, with the early derate.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 850 MHz (1,176 ps) at SS | partition placed at WNS +6.1 ps, TNS 0 | `runs/part-4-narrow-outline.rst` |
-| core clock, top | 850 MHz (1,176 ps) at SS | top placed at WNS -7.6 ps, TNS -7.6 ps, one endpoint (tag compare to a return register) | `runs/top-8-miss-counter.rst` |
-| throughput on cache hits | 4 ops per cycle (goal at least 3.96) | 4.000 | bench `+test=workload` |
+| core clock, partition | 850 MHz (1,176 ps) at SS | -28.9 ps after the tree (pick pin to the queue SRAM's read enable), -23.5 ps after global-route repair | `runs/part-5-clock-tree.rst` |
+| core clock, top | 850 MHz (1,176 ps) at SS | the flow's repair ends at -250.4 ps on the scan enable, which sign-off does not time at this period; functional paths not yet read | `runs/top-9-clock-tree.rst` |
+| hold | met at FF and SS | repaired after the tree to the 8 ps margin, except -16.6 ps (partition queue SRAM address) | `runs/part-5-clock-tree.rst` |
+| throughput on cache hits | 4 ops per cycle (goal at least 3.96) | 3.997 | bench `+test=workload` on 9dba4e7 |
 | fetched bytes per op | at most 8 for 4 ops per cycle | 4.83 in the workload mix | bench `+test=workload` |
-| wave slots | 12 to 16, nearest 24,000 cells | 12: 23,891 cells in trial synthesis | `runs/lead-1-trial-synthesis.rst` |
-| partition starting utilization | 48% | 47.9% (105.408 x 129.6 um) | `runs/part-4-narrow-outline.rst` |
-| die outline | about 2:1, partitions in a row | 456.192 x 241.92 um (1.886:1), set by the partition height, band and SRAM row | `runs/top-6-place.rst` |
-| channels between partitions | at most 10 um | 8.64 um, no cells | `runs/top-6-place.rst` |
-| SLVT share | at most 28% of cells | 13.9% in the partition at placement | `runs/part-4-narrow-outline.rst` |
-| pick to queue read address | fits with the 765 ps input budget | +21.4 ps at the partition | `runs/part-4-narrow-outline.rst` |
-| align loop | one cycle | +85.1 ps | `runs/part-4-narrow-outline.rst` |
-| hold | met at FF | not repaired before the clock tree (partition -12.3 ps) | `runs/part-4-narrow-outline.rst` |
-| skew, insertion | 100 ps, 600 ps flat | not measured: no clock tree yet | |
-| static IR drop | 2% top, 1% partition | not run | |
-| routing, DRC, LVS, antennas | clean | not run | |
+| wave slots | 12 to 16, nearest 24,000 cells | 12: 30,609 partition cells after synthesis | `runs/part-5-clock-tree.rst` |
+| partition starting utilization | 48% | 47.5% (108.864 x 129.6 um, 63 x 75 steps) | `make check-floorplan-part` |
+| die outline | about 2:1, partitions in a row | 470.016 x 241.92 um (1.943:1) | `make check-floorplan-top` |
+| channels between partitions | at most 10 um | 8.64 um, no cells | `make check-floorplan-top` |
+| skew, core domain | 100 ps flat | partition 78.2 ps at SS after balancing, top 87.4 ps with the partitions' view insertion; not yet measured flat | `runs/part-5-clock-tree.rst`, `runs/top-9-clock-tree.rst` |
+| insertion delay | 600 ps through the hierarchy | about 615 to 712 ps at SS: missed | `runs/top-9-clock-tree.rst` |
+| routing | clean | partition global route 0 overflow; detailed routing not finished | `runs/part-5-clock-tree.rst` |
+| static IR drop, DRC, LVS, antennas | 2% top, 1% partition; clean | not run | |
 | manufacturability rule report | zero violations | not run: needs routed databases | |
-| line and branch coverage | 90% | 100% and 100% | `signoff --only bench,coverage,mutants` on 89a9a98 |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 96 and 109, see Open) | CI's `make mutants` on 29ef995 |
-
-Bench figures come from `make bench` (signoff's lock, design and bench
-checks) in CI's script on commit 29ef995, run from a clean clone.
+| SLVT share | at most 28% of cells | 13.9% partition, 9.0% top at placement (`make check-slvt`, estimate) | |
+| line and branch coverage | 90% | 801/801 lines, 360/360 branches | `signoff --only bench,coverage` on 9dba4e7 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 96) | `signoff --only mutants` on 9dba4e7 |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at every level is signed off. It also uses
-OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator,
-KLayout, Python 3, and Debian's `rumur` for `make model`.
+OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys (read_slang built in),
+Verilator, Icarus Verilog, KLayout, Python 3, and Debian's `rumur` for `make
+model`. The targets that `signoff` does not measure (scan shift through every
+chain, four-state reset, flat timing across the hierarchy, skew and insertion
+measured flat, SLVT share, starting utilization and the rule report) are
+covered by the project's own scripts, each shown failing on a bad input.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make bench` | lock, design and the twelve testbench runs through `signoff` |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO round included, then `signoff` on each level and every own check (hours; outside CI) |
+| `make bench` | lock, design, the twelve testbench runs and coverage through `signoff` |
 | `make mutants` | signoff's mutation check |
 | `make model-test` | the reference model's self-test |
 | `make model` | both Murphi models of the refill protocol (outside CI) |
 | `make trial-synth` | the partition's trial synthesis at 12 and 16 waves |
 | `make part-gpl`, `make part-place` | the partition through global or detailed placement, with the floorplan and scan check |
 | `make part-early` | `signoff --early` on the partition's placed database |
-| `make part-abstract` | the partition's LEF and one Liberty view per corner |
+| `make part-cts`, `make part-grt`, `make part-route`, `make part-final` | the partition through its clock tree, global routing, detailed routing with the ECO round, and GDS |
+| `make part-abstract` | the partition's LEF and one Liberty view per corner, each in a session of its own, from the routed database and its SPEF |
 | `make top-synth`, `make top-place`, `make top-early` | the top level |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS |
+| `make check-own`, `make check-own-bad` | the project's own checks (flat timing, skew and insertion, SLVT share, utilization, rule report) and each one failing on its bad input |
+| `make sims`, `make sim-own-bad` | the scan shift simulation of every chain at both levels and the four-state reset simulation (RTL and gate level), and their bad inputs |
+| `make part-image`, `make top-image` | the layout pictures in `runs/` |
 | `make check-floorplan-bad` | shows the floorplan check failing on a bad floorplan |
 
 `build/` holds every generated file. CI runs `.ci/run`, which installs what it
-needs and runs the model self-test, lock, design, bench and mutants, the
-partition through global placement with its early check, the floorplan
-check's bad case, and the top's synthesis with its early check. The test
+needs and runs the model self-test, lock, design, bench and coverage, the
+four-state reset simulation of the RTL, mutants, the partition through global
+placement with its early check, the floorplan check's bad case, and the top's
+synthesis with its early check. The test
 inputs in `tests/cases/` are generated by `tests/gen_cases.py` from the
 reference model.
 
 ## Open
 
-- The first full pass has not run: clock trees, hold repair, routing, GDS,
-  abstracts from routed databases, full `signoff` runs at both levels, flat
-  timing, skew and insertion, IR drop, the manufacturability rule report, the
-  scan shift simulation and the four-state reset simulation. A first
-  clock-tree trial of the partition stopped in hold repair
-  (`runs/lead-2-first-clock-tree.rst`): the flow does not yet source the SDC
-  again after the tree, and gated and free branches were about 400 ps apart.
-- Setup at placement misses by 7.6 ps at the top (one cache path) and
-  meets in the partition; hold is not repaired before the clock tree
-  (partition -12.3 ps, top -10.7 ps at FF).
-- The partition's SIMD port budgets add an estimated 30 ps for the top's port
-  buffers and wires, and its views come from the placed database with ideal
-  clocks; both are replaced in the first full pass.
-- SRAM timing rests on the kit's typical-only views, derated 10%, so every
-  SRAM path figure is an estimate.
-- The top holds about 21,900 cells of its own against the specification's
-  estimate of 12,000, mostly the cache's valid, LRU and park state and the
-  return registers; its area matches the plan. The die is 1.886:1, because
-  the partition height, the band and the SRAM row fix its height.
+- No GDS and no full `signoff` run at either level yet: the partition was in
+  detailed routing and the top in global routing at landing. Flat timing,
+  flat skew and insertion, IR drop, power, DRC, LVS, the rule report and the
+  gate-level scan and four-state simulations wait for the routed databases.
+  `make signoff` builds both levels and runs all of them.
+- The insertion delay through the hierarchy is about 615 to 712 ps at SS,
+  over the 600 ps target: 283 ps of top trunk and 332 ps inside the
+  partition, where the clock-gate groups are lifted to the free registers.
+- The partition's pick path to the queue SRAM misses setup by about 24 to
+  29 ps after the tree. Its hold at the same SRAM leaves no room to delay the
+  SRAM clock, and the partition budget still counts an estimated 30 ps for
+  the top's port buffer and wire.
+- Scan chains are stitched by location across clock-gate groups, so about
+  13,600 delay buffers in the partition keep shift hold; chains ordered by
+  group would need far fewer.
+- The top was built on partition views written after the partition's clock
+  tree, not on the routed partition. Partition run 5 placed its SRAM clock
+  delay buffers at the SRAM origin, a fault fixed after its tree was built.
+- SRAM timing rests on the kit's typical-only views, derated 10%.
+- The top holds about 25,000 cells of its own against the specification's
+  estimate of 12,000; the locked planned cell counts are twice the
+  specification's (see `signoff/pending`).
 - Mutant 96 survives: it removes the reset term of one window-line clock
   gate, whose registers hold data that is never used without its ungated
   valid bit, so no test at the ports can see it.
-- Mutant 109 survives: it lets new lookups issue while an invalidate-all
-  waits. No bench run looks up a cached line between the `COMMAND` write
-  and the clear, so that run needs a lookup in that window whose line must
-  then come from L2.
-- No bench run has a return outstanding at the moment a partition is enabled
-  again, so the hold that keeps it in reset until the cache is idle has no
-  directed case.
-- The locked planned cell counts are twice the specification's (see
-  `signoff/pending`).
+- Review case 5 (ring reset alone) passed on the design as it stood; the
+  command was moved into the configuration copy before that was known.
