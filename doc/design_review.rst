@@ -432,3 +432,19 @@ rows say so.
        second being the unit again behind its own ``ring_out``, each node
        acting only on its own. Every run checks the hop count of every frame
        at ``ring_out``.
+   * - DR-29
+     - The top's drop analysis covers the bumps down to the partition pins,
+       so it must carry the partitions' current. If the top counted only its
+       own cells and the cache SRAMs (12.8 + 1.2 = 14 mW of macros), it would
+       miss the 24 partition SRAMs and 96,000 cells, and both levels could
+       pass while the drop from bump to cell exceeds their sum of 3%.
+     - serious
+     - No change to the design. ``signoff`` counts each copy of a hardened
+       block at the top with the power of that block's own run, adds it to
+       the block's supply pins in the top's drop analysis unless a macro
+       power is given, and fails the top's levels check unless the block's
+       run passed on the same GDS and RTL. The partition's own run starts at
+       its M6 pins and the top's covers M6 to the M9 bumps.
+     - Not yet covered: neither level has had a full ``signoff`` run. The
+       top's report must show the four partitions' power among its macro
+       power and in its drop figure.
