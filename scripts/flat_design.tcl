@@ -74,7 +74,7 @@ foreach line $lines {
   }
   set loads 0
   if { $net ne "" } {
-    set loads [llength [get_pins -quiet -leaf -of_objects $net -filter "direction == input"]]
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
   if { $pin eq "" || $loads > 0 } {

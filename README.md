@@ -42,8 +42,8 @@ the capture side of every timing check, with the early derate.
 | partition starting utilization | 48% | 47.5% (108.864 x 129.6 um, 63 x 75 steps) | `make check-floorplan-part` |
 | die outline | about 2:1, partitions in a row | 470.016 x 241.92 um (1.943:1) | `make check-floorplan-top` |
 | channels between partitions | at most 10 um | 8.64 um, no cells | `make check-floorplan-top` |
-| skew, core domain | 100 ps flat | partition 78.2 ps at SS after balancing, top 87.4 ps with the partitions' view insertion; not yet measured flat | `runs/part-5-clock-tree.rst`, `runs/top-9-clock-tree.rst` |
-| insertion delay | 600 ps through the hierarchy | about 615 to 712 ps at SS: missed | `runs/top-9-clock-tree.rst` |
+| skew, core domain | 100 ps flat | 238.3 ps flat at SS (late arrival, placement parasitics after both trees; 136.4 ps inside each partition): missed | `make check-clock` with `CHECK_ESTIMATE=1` on both `4_cts` databases |
+| insertion delay | 600 ps through the hierarchy | 1,003.5 ps flat at SS, same run: missed | the same |
 | routing | clean | partition global route 0 overflow; detailed routing not finished | `runs/part-5-clock-tree.rst` |
 | static IR drop, DRC, LVS, antennas | 2% top, 1% partition; clean | not run | |
 | manufacturability rule report | zero violations | not run: needs routed databases | |
@@ -98,9 +98,13 @@ reference model.
   flat skew and insertion, IR drop, power, DRC, LVS, the rule report and the
   gate-level scan and four-state simulations wait for the routed databases.
   `make signoff` builds both levels and runs all of them.
-- The insertion delay through the hierarchy is about 615 to 712 ps at SS,
-  over the 600 ps target: 283 ps of top trunk and 332 ps inside the
-  partition, where the clock-gate groups are lifted to the free registers.
+- The clock trees miss both clock targets, measured flat after both trees
+  with placement parasitics: skew 238.3 ps (limit 100) and insertion 1,003.5
+  ps (limit 600) at SS with the late derate. Inside the partition the
+  balancing lifts every clock-gate group to the slowest free registers, and
+  the top adds its trunk and its own tree balanced to the partitions. The
+  next pass needs a shallower tree at both levels (stronger gates and leaf
+  drivers, and a built trunk at the top) rather than more delay.
 - The partition's pick path to the queue SRAM misses setup by about 24 to
   29 ps after the tree. Its hold at the same SRAM leaves no room to delay the
   SRAM clock, and the partition budget still counts an estimated 30 ps for
