@@ -86,3 +86,16 @@ Repair after global routing is now left to the ECO round on the extracted
 wires (``SKIP_INCREMENTAL_REPAIR = 1``).
 
 Not checked in this record: detailed routing and every sign-off figure.
+
+Detailed routing
+----------------
+
+``make part-final`` then routed the block at 8 threads (about 16.9 GB).
+Violations after each pass of the detailed router::
+
+    pass        0      1      2     3    4   5 to 8
+    violations  9,940  1,305  924   113  25  19, 19, 15, 11
+
+The router was still working on the last 11 violations, in the north-east
+corner over the east fetch SRAM pair, when this state landed, so the ECO
+round, fill, the final report and GDS have not run on this block yet.

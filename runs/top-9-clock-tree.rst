@@ -65,3 +65,19 @@ hierarchy they come to about 615 to 712 ps, above the 600 ps target: about
 where the balancing lifts the clock-gate groups to the free registers.
 
 Not checked in this record: routing and every sign-off figure.
+
+Global routing
+--------------
+
+Global routing of the top ran its 30 congestion iterations and started a
+second round without clearing the overflow, and was still running when this
+state landed. The congestion reports put nearly all remaining overflow
+around x = 200 to 260 um, y = 120 to 240 um: the cache's logic between the
+SRAM columns at the middle of the row, where the tag SRAMs stand and the
+return buses to the four partitions and the L2 buses meet::
+
+    211 regions at (200, 200), 157 at (200, 180), 155 at (200, 220),
+    116 at (220, 120), 104 at (240, 200)   (20 um tiles, report step 25)
+
+The next floorplan needs a wider channel at the middle of the SRAM row, or
+the tags moved out of the data path's column.
