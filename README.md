@@ -47,7 +47,7 @@ the capture side of every timing check, with the early derate.
 | routing | clean | partition: global route 0 overflow, detailed routing at 11 violations and still running at landing; top: global routing still congested at the cache's middle | `runs/part-5-clock-tree.rst`, `runs/top-9-clock-tree.rst` |
 | static IR drop, DRC, LVS, antennas | 2% top, 1% partition; clean | not run | |
 | manufacturability rule report | zero violations | not run: needs routed databases | |
-| SLVT share | at most 28% of cells | 13.9% partition, 9.0% top at placement (`make check-slvt`, estimate) | |
+| SLVT share | at most 28% of cells | 10.7% partition, 7.7% top, 10.3% chip (224,605 logic cells) after the clock trees | `make check-slvt` on both `4_cts` databases |
 | line and branch coverage | 90% | 801/801 lines, 360/360 branches | `signoff --only bench,coverage` on 9dba4e7 |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (survivor 96) | `signoff --only mutants` on 9dba4e7 |
 
