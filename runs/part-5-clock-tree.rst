@@ -94,8 +94,8 @@ Detailed routing
 Violations after each pass of the detailed router::
 
     pass        0      1      2     3    4   5 to 8
-    violations  9,940  1,305  924   113  25  19, 19, 15, 11
+    violations  9,940  1,305  924   113  25  19, 19, 15, 11, then 5 from pass 13 on
 
-The router was still working on the last 11 violations, in the north-east
+The router was still working on the last 5 violations (pass 21), in the north-east
 corner over the east fetch SRAM pair, when this state landed, so the ECO
 round, fill, the final report and GDS have not run on this block yet.

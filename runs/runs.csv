@@ -14,5 +14,5 @@ top-5-valid-at-issue,detailed placement,-149.2,-4355,-7.6,0.10,,3507,uncommitted
 top-6-place,detailed placement,-184.3,-6419,-7.6,0.10,,3542,uncommitted working tree,2026-12-20
 top-7-reset-cone,detailed placement,-73.9,-400,-12.1,0.10,,3519,uncommitted working tree,2026-12-20
 top-8-miss-counter,detailed placement,-7.6,-7.6,-10.7,0.10,,,5b86ade,2026-12-20
-part-5-clock-tree,clock tree and global routing (detailed routing unfinished at landing),-23.5,-44.0,-16.6,0,1209 (3rd DRT iteration),7254,working tree on 9dba4e7 and ff44a05,2026-12-20
+part-5-clock-tree,clock tree and global routing (detailed routing unfinished at landing),-23.5,-44.0,-16.6,0,5 (DRT pass 21),7254,working tree on 9dba4e7 and ff44a05,2026-12-20
 top-9-clock-tree,clock tree (global routing unfinished at landing),-250.4,-74301,5.0,,,4100,working tree on ef07542 and 9b86195,2026-12-20

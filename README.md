@@ -44,7 +44,7 @@ the capture side of every timing check, with the early derate.
 | channels between partitions | at most 10 um | 8.64 um, no cells | `make check-floorplan-top` |
 | skew, core domain | 100 ps flat | 238.3 ps flat at SS (late arrival, placement parasitics after both trees; 136.4 ps inside each partition): missed | `make check-clock` with `CHECK_ESTIMATE=1` on both `4_cts` databases |
 | insertion delay | 600 ps through the hierarchy | 1,003.5 ps flat at SS, same run: missed | the same |
-| routing | clean | partition: global route 0 overflow, detailed routing at 11 violations and still running at landing; top: global routing still congested at the cache's middle | `runs/part-5-clock-tree.rst`, `runs/top-9-clock-tree.rst` |
+| routing | clean | partition: global route 0 overflow, detailed routing at 5 violations (pass 21) and still running at landing; top: global routing still congested at the cache's middle | `runs/part-5-clock-tree.rst`, `runs/top-9-clock-tree.rst` |
 | static IR drop, DRC, LVS, antennas | 2% top, 1% partition; clean | not run | |
 | manufacturability rule report | zero violations | not run: needs routed databases | |
 | SLVT share | at most 28% of cells | 10.7% partition, 7.7% top, 10.3% chip (224,605 logic cells) after the clock trees | `make check-slvt` on both `4_cts` databases |
@@ -94,7 +94,7 @@ reference model.
 ## Open
 
 - No GDS and no full `signoff` run at either level yet: the partition was in
-  detailed routing (11 violations left) and the top in global routing at
+  detailed routing (5 violations left) and the top in global routing at
   landing. The top's global routing overflows around the cache logic between
   the SRAM columns at the middle of the row, which the next floorplan must
   widen. Flat timing,
