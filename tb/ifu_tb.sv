@@ -502,8 +502,28 @@ module ifu_tb;
   // scenarios
   task automatic run_phases();
     for (int phase = 0; phase < int'(run_word[RUN_PHASES]); phase++) begin
+      if (phase == int'(run_word[RUN_PHASES]) - 1) begin
+        last_phase_settings();
+      end
       start_phase(phase, 4'hF);
       wait_done(4'hF);
+    end
+  endtask
+
+  // a deeper fetch-ahead and a slower L2 for the last phase, where the run asks for them
+  task automatic last_phase_settings();
+    if (run_word[RUN_LAST_DEPTH][8]) begin
+      u_ring.write(REG_DEPTH, {30'd0, run_word[RUN_LAST_DEPTH][1:0]});
+      u_ring.wait_cycles(30);
+      expect_register(REG_DEPTH, {30'd0, run_word[RUN_LAST_DEPTH][1:0]});
+      simd[0].u_simd.depth_lines = int'(run_word[RUN_LAST_DEPTH][1:0]) + 1;
+      simd[1].u_simd.depth_lines = int'(run_word[RUN_LAST_DEPTH][1:0]) + 1;
+      simd[2].u_simd.depth_lines = int'(run_word[RUN_LAST_DEPTH][1:0]) + 1;
+      simd[3].u_simd.depth_lines = int'(run_word[RUN_LAST_DEPTH][1:0]) + 1;
+    end
+    if (run_word[RUN_LAST_LATENCY_MIN] != 0) begin
+      u_l2.latency_min = int'(run_word[RUN_LAST_LATENCY_MIN]);
+      u_l2.latency_max = int'(run_word[RUN_LAST_LATENCY_MAX]);
     end
   endtask
 
@@ -577,8 +597,24 @@ module ifu_tb;
     end
   endtask
 
+  // the held waves' phases, each with its own liveness window from the phase's start
   task automatic run_rom_hold();
-    int low;
+    for (int phase = 0; phase < int'(run_word[RUN_PHASES]); phase++) begin
+      bit measured;
+      measured = phase == 0 || (run_word[RUN_SECOND_LIVENESS_PHASE] != 0
+                                && phase == int'(run_word[RUN_SECOND_LIVENESS_PHASE]));
+      if (measured) begin
+        set_liveness_range();
+      end
+      start_phase(phase, 4'hF);
+      wait_done(4'hF);
+      if (measured) begin
+        check_liveness(phase);
+      end
+    end
+  endtask
+
+  task automatic set_liveness_range();
     simd[0].u_simd.range_start = cycle + int'(run_word[RUN_LIVENESS_START]);
     simd[1].u_simd.range_start = cycle + int'(run_word[RUN_LIVENESS_START]);
     simd[2].u_simd.range_start = cycle + int'(run_word[RUN_LIVENESS_START]);
@@ -587,15 +623,22 @@ module ifu_tb;
     simd[1].u_simd.range_end = cycle + int'(run_word[RUN_LIVENESS_END]);
     simd[2].u_simd.range_end = cycle + int'(run_word[RUN_LIVENESS_END]);
     simd[3].u_simd.range_end = cycle + int'(run_word[RUN_LIVENESS_END]);
-    run_phases();
+    simd[0].u_simd.transfers_in_range = 0;
+    simd[1].u_simd.transfers_in_range = 0;
+    simd[2].u_simd.transfers_in_range = 0;
+    simd[3].u_simd.transfers_in_range = 0;
+  endtask
+
+  task automatic check_liveness(input int phase);
+    int low;
     low = int'(run_word[RUN_LIVENESS_MIN_OPS]);
-    $display("while one wave was held, the other waves delivered %0d %0d %0d %0d ops",
+    $display("phase %0d: while one wave was held, the other waves delivered %0d %0d %0d %0d ops", phase,
              simd[0].u_simd.transfers_in_range, simd[1].u_simd.transfers_in_range,
              simd[2].u_simd.transfers_in_range, simd[3].u_simd.transfers_in_range);
     if (simd[0].u_simd.transfers_in_range < low || simd[1].u_simd.transfers_in_range < low
         || simd[2].u_simd.transfers_in_range < low || simd[3].u_simd.transfers_in_range < low) begin
-      fail($sformatf("while one wave was held, the other waves delivered %0d %0d %0d %0d ops, want %0d each",
-                     simd[0].u_simd.transfers_in_range, simd[1].u_simd.transfers_in_range,
+      fail($sformatf("in phase %0d, while one wave was held, the other waves delivered %0d %0d %0d %0d ops, want %0d each",
+                     phase, simd[0].u_simd.transfers_in_range, simd[1].u_simd.transfers_in_range,
                      simd[2].u_simd.transfers_in_range, simd[3].u_simd.transfers_in_range, low));
     end
   endtask
@@ -992,6 +1035,41 @@ module ifu_tb;
     end
     start_phase(5, 4'h4);
     wait_done(4'h6);
+
+    // a resume keeps the window, so code written behind the branch without an invalidate-all is not seen.
+    // the waves of SIMDs 0 and 1 stop at branches in the mirrored region, their lines are rewritten in L2
+    // and evicted by SIMDs 2 and 3, which fill two more lines into each of their sets. only then are the
+    // resumes sent, and the old code must follow each branch
+    if (run_word[RUN_RESUME_PATCH_LINES] == 0) begin
+      return;
+    end
+    simd[0].u_simd.resumes_held = 1;
+    simd[1].u_simd.resumes_held = 1;
+    start_phase(6, 4'h3);
+    while (!simd[0].u_simd.stopped() || !simd[1].u_simd.stopped()) begin
+      @(posedge clk_core);
+    end
+    wait_l2_quiet(100);
+    u_l2.copy_lines(int'(run_word[RUN_RESUME_PATCH_FROM]), int'(run_word[RUN_RESUME_PATCH_TO]),
+                    int'(run_word[RUN_RESUME_PATCH_LINES]));
+    start_phase(7, 4'hC);
+    wait_done(4'hC);
+    simd[0].u_simd.resumes_held = 0;
+    simd[1].u_simd.resumes_held = 0;
+    wait_done(4'hF);
+  endtask
+
+  // no request reaches L2 for a while, so the lines fetched ahead are in and their lookups done
+  task automatic wait_l2_quiet(input int length);
+    int quiet;
+    int last;
+    quiet = 0;
+    last = u_l2.requests;
+    while (quiet < length) begin
+      @(posedge clk_core);
+      quiet = (u_l2.requests == last && !u_l2.returning && u_l2.queue_addr.size() == 0) ? quiet + 1 : 0;
+      last = u_l2.requests;
+    end
   endtask
 
   // an invalidate-all written in the last frame holds lookups and marks the waves within 6 ring cycles and

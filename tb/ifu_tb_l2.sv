@@ -65,7 +65,7 @@ module ifu_tb_l2
 
   function automatic logic [255:0] half_line(logic [47:0] address);
     logic [47:0] offset;
-    offset = address - REGION_BASE;
+    offset = address - ((address >= MIRROR_BASE) ? MIRROR_BASE : REGION_BASE);
     if (address < REGION_BASE || offset >= 48'(REGION_HALF_LINES * 32)) begin
       return '0;
     end

@@ -8,6 +8,9 @@ package ifu_tb_pkg;
   localparam logic [47:0] REGION_BASE = 48'h5A3C_9E00_0000;
   localparam int REGION_HALF_LINES = 8192;
 
+  // L2 also serves the region at the far end of the address space, where every pc bit above it differs
+  localparam logic [47:0] MIRROR_BASE = 48'hA5C3_61FC_0000;
+
   // sizes of the case tables
   localparam int STREAM_ENTRIES = 16384;
   localparam int MAX_PHASES = 8;
@@ -69,6 +72,13 @@ package ifu_tb_pkg;
   localparam int RUN_SECOND_CACHED_LINE = 36;
   localparam int RUN_EAGER_PICK_PCT = 37;
   localparam int RUN_OP_READY_BURST = 38;
+  localparam int RUN_RESUME_PATCH_FROM = 39;
+  localparam int RUN_RESUME_PATCH_TO = 40;
+  localparam int RUN_RESUME_PATCH_LINES = 41;
+  localparam int RUN_LAST_DEPTH = 42;
+  localparam int RUN_LAST_LATENCY_MIN = 43;
+  localparam int RUN_LAST_LATENCY_MAX = 44;
+  localparam int RUN_SECOND_LIVENESS_PHASE = 45;
 
   // register ring
   localparam logic [7:0] REG_ID = 8'h00;

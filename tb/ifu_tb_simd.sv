@@ -41,6 +41,7 @@ module ifu_tb_simd
   int window_start = -1;
   int window_end = -1;
   bit halted = 0;
+  bit resumes_held = 0;
 
   // wave state
   wave_state_t state [WAVES];
@@ -234,6 +235,20 @@ module ifu_tb_simd
     return state[w] == DONE;
   endfunction
 
+  // every started wave has received its branch op and waits for the resume
+  function automatic bit stopped();
+    if (phase_armed || flight_wave.size() != 0) begin
+      return 0;
+    end
+    for (int w = 0; w < WAVES; w++) begin
+      if (state[w] inside {STARTING, RUNNING, WAIT_FINAL}
+          || (state[w] == WAIT_BRANCH && redirect_kind[w] != RESUME)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   function automatic bit quiet();
     return flight_wave.size() == 0;
   endfunction
@@ -386,6 +401,7 @@ module ifu_tb_simd
         due = flush_due[w];
       end
       if (redirect_kind[w] inside {START, RESUME} && redirect_due[w] <= cycle
+          && !(redirect_kind[w] == RESUME && resumes_held)
           && (redirect_wave_number < 0 || redirect_due[w] < due)) begin
         redirect_wave_number = w;
         kind = redirect_kind[w];
