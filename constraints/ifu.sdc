@@ -113,6 +113,14 @@ if { $mode eq "shift" } {
   port_budget output $ring 1250 $ring_scan_out
 }
 
+# The flow times shift paths with the functional clocks, so that they get
+# hold repair. The scan enable's setup is left to the shift mode, because at
+# the functional period it reaches every flop 240 ps late (top run 10) and
+# setup repair spent itself on its tree.
+if { $mode eq "flow" } {
+  set_false_path -setup -from $scan_enable
+}
+
 # clock domain crossings: clk_core and clk_ring are asynchronous. Every path
 # between them ends on the first stage of an ifu_sync or on a register that
 # loads held data under a synchronized request, so it is bounded by one core

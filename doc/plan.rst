@@ -264,20 +264,27 @@ Clocks and scan
 ---------------
 
 ``clk_core`` enters on the west edge at the middle of the band between the
-cache and the partitions. The top's trunk runs east in that band on M6 and M7
-and feeds each partition's clock pin at the middle of its north edge, the
-cache SRAMs and the top's flops. Inside a partition the trunk runs on M5 and
-M6. The ``clk_core`` pins are on M6 at both levels, so no trunk segment has to
-leave its layers at a pin. The SRAM clock pins are clocked from the register
-tree, so that they arrive with the registers. ``clk_ring`` feeds only the ring
-node at the west end. No clock tree has been built yet at either level.
+cache and the partitions. The top's trunk is built by the flow before the
+tree builder runs. It is a buffered H of ``BUFx24`` cells in that band: one
+at the port, one at the west quarter, one at the centre of the partition row,
+one on each arm and one above each partition's clock pin, so every partition
+pin is five buffers from the port. A sixth buffer at the centre carries the
+top's own registers, SRAMs and clock gates, and the tree builder builds their
+trees below it. Inside a partition the trunk runs on M5 and M6. The
+``clk_core`` pins are on M6 at both levels, so no trunk segment has to leave
+its layers at a pin. The SRAM clock pins are clocked from the register tree,
+so that they arrive with the registers. ``clk_ring`` feeds only the ring node
+at the west end.
 
 Every core register and SRAM clock pin at both levels is built to one target
-latency, derived under Clock latency and skew. The top's own sinks are
-balanced to the partition pin latency plus the partition's insertion taken
-from the routed partition. The partition's present timing views come from the
-placed database and carry no insertion delay, so the top must not balance to
-them.
+latency, derived under Clock latency and skew. After the trees are built, the
+flow measures each group of sinks (the free registers, each clock gate's
+registers, the SRAMs and the partitions, whose latency is their pin's plus the
+insertion from the partition's slow view) and puts delay buffers ahead of the
+groups that arrive early. Left to the tree builder, the top reached the
+partition pins 369 ps after the port and its sinks arrived at 575 to 646 ps
+(top run 10). With the H, the pins are reached in about 236 ps and the sinks
+arrive at 453 to 548 ps (top run 11), both at SS with placement parasitics.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells with SE on ``scan_en``. Each window
 line register, each wave's PC and fetch address, the instruction register and
@@ -333,15 +340,18 @@ The reset, clock, scan and ring pins are on the west edge above the partition
 row. The north and south pins are on M5, and the west pins on M4 except
 ``clk_core``, which is on M6.
 
-The cache's ten SRAMs form one row, 203.46 um wide, with their bottom edge at
-y = 155.52 um. The row starts at x = 133.272 um, which centres it on the die
+The cache's ten SRAMs form one row, 263.94 um wide, with their bottom edge at
+y = 155.52 um. The row starts at x = 103.032 um, which centres it on the die
 to the nearest site. No SRAM is rotated, because their pins are on M4. The
 data SRAMs stand in facing pairs, chunk ``c`` of way 0 (MY) facing chunk
-``c`` of way 1 (R0) across an 8.64 um pin channel, which holds the way select
-and the fill write data of that chunk. The order from west to east
-is chunk 0, chunk 1, the tag pair, chunk 2 and chunk 3. Each SRAM has a
-1.08 um halo. The 768 valid and LRU flops are kept in the column of the tag
-pair, from the band to the top of the core, next to the tag compare.
+``c`` of way 1 (R0) across a 10.8 um pin channel, which holds the way select
+and the fill write data of that chunk. The order from west to east is chunk
+0, chunk 1, the tag pair, chunk 2 and chunk 3. The tag pair faces across a
+17.28 um channel, with 17.28 um gaps to chunks 1 and 2, because its column
+also holds the 768 valid and LRU flops and the hit logic that every chunk
+reads; the other pairs stand 8.64 um apart. Each SRAM has a 1.08 um halo.
+With 8.64 um pin channels and 2.16 um gaps (a 203.46 um row), global routing
+of top run 9 overflowed in the tag column.
 
 The band between the partitions' top edge (136.512 um) and the SRAM halos is
 17.928 um tall. It holds the refill arbiter, the park queues, the fill buffer

@@ -44,7 +44,12 @@ part-grt:
 part-route:
 	$(PART_ORFS) route
 
+# KLayout draws a DEF wire whose last point carries an extension with that
+# extension at its whole end, so such ends are split off before streaming
 part-final:
+	$(PART_ORFS) $(PART_RESULTS)/6_final.def
+	python3 $(PART_ROOT)/scripts/def_split_extensions.py $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.split.def
+	if cmp -s $(PART_RESULTS)/6_final.split.def $(PART_RESULTS)/6_final.def; then rm -f $(PART_RESULTS)/6_final.split.def; else mv $(PART_RESULTS)/6_final.split.def $(PART_RESULTS)/6_final.def; fi
 	$(PART_ORFS) finish
 
 part-early:

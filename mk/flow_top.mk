@@ -42,7 +42,12 @@ top-grt:
 top-route:
 	$(TOP_ORFS) route
 
+# KLayout draws a DEF wire whose last point carries an extension with that
+# extension at its whole end, so such ends are split off before streaming
 top-final:
+	$(TOP_ORFS) $(TOP_RESULTS)/6_final.def
+	python3 $(TOP_ROOT)/scripts/def_split_extensions.py $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.split.def
+	if cmp -s $(TOP_RESULTS)/6_final.split.def $(TOP_RESULTS)/6_final.def; then rm -f $(TOP_RESULTS)/6_final.split.def; else mv $(TOP_RESULTS)/6_final.split.def $(TOP_RESULTS)/6_final.def; fi
 	$(TOP_ORFS) finish
 
 top-early:

@@ -84,3 +84,14 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 [power]
 mode = "func"
 corner = "SS"
+
+# Waves 12 to 15 do not exist in a 12-wave partition (interface, SIMD ports).
+[[allow]]
+what = "constant_output"
+names = ["simd_op_avail[12]", "simd_op_avail[13]", "simd_op_avail[14]", "simd_op_avail[15]"]
+reason = "the partition holds 12 waves, so the availability bits of waves 12 to 15 are tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["simd_redirect_pc[0]", "simd_redirect_pc[1]"]
+reason = "instructions are dword aligned, so bits 1:0 of a redirect PC are ignored"

@@ -113,8 +113,20 @@ proc clock_group_handle { key } {
     return ""
   }
   if { [regexp {^port:(.*)$} $key -> clock] } {
-    set pins [get_pins -quiet clkbuf_regs_0_$clock/A]
-    return [expr { [llength $pins] == 1 ? $pins : "" }]
+    # the buffer that drives the tree builder's register net, below the top's
+    # own trunk where there is one
+    foreach name [list ${clock}_regs ${clock}_top_regs] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          return [get_pins "[[$iterm getInst] getName]/A"]
+        }
+      }
+    }
+    return ""
   }
   set gate [$block findInst $key]
   if { $gate eq "NULL" || ![is_clock_gate [[$gate getMaster] getName]] } {
@@ -128,12 +140,17 @@ proc insert_clock_delay { pin stages buffer_cell } {
   if { ![info exists clock_delay_count] } {
     set clock_delay_count 0
   }
-  # at the pin itself, since a macro's origin can lie far from its clock pin
+  # At the pin itself, since a macro's origin can lie far from its clock pin.
+  # The stages stand 2 um apart, because clock nets keep to the upper layers
+  # and a chain stacked in one place overflowed global routing (top run 11).
   set box [[sta::sta_to_db_pin $pin] getBBox]
-  set location [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
-    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+  set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  set core [[ord::get_db_block] getCoreArea]
+  set step [expr { $x + 2.0 * $stages > [ord::dbu_to_microns [$core xMax]] ? -2.0 : 2.0 }]
   for { set stage 0 } { $stage < $stages } { incr stage } {
-    insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -location [list [expr { $x + $step * ($stages - 1 - $stage) }] $y] \
       -buffer_name clock_delay_$clock_delay_count
     incr clock_delay_count
   }

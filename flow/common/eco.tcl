@@ -2,11 +2,18 @@
 # the extracted wires at both corners, repair of what still fails, and the
 # changed nets routed again. Fill comes after this stage.
 
+set ::eco_dir [file dirname [info script]]
+
+# Extraction runs on a copy in another session, because extract_parasitics
+# drops the router's patch wires from the database it runs on (partition run
+# 6 lost them all and failed minimum area 16,000 times).
 proc eco_parasitics { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set odb $::env(RESULTS_DIR)/$name.odb
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  write_db $odb
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -exit -no_init -threads $::env(NUM_CORES) \
+    $::eco_dir/extract_spef.tcl >@ stdout 2>@ stderr
+  file delete $odb
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -34,7 +41,9 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 set_propagated_clock [all_clocks]
 eco_parasitics 5_2_eco_before
 lassign [eco_slacks "before"] setup hold
-if { $setup >= 0 && $hold >= 0 } {
+set slews [sta::max_slew_violation_count]
+puts "eco before: $slews slew violations"
+if { $setup >= 0 && $hold >= 0 && $slews == 0 } {
   puts "eco: nothing to repair"
   return
 }
@@ -46,6 +55,9 @@ source [file dirname [info script]]/padding.tcl
 source [file dirname [info script]]/clock_balance.tcl
 skew_macro_clocks slow BUFx2_ASAP7_75t_L 25 10
 
+# slew on the long scan enable nets grew past the limit once routed
+# (partition run 6: 46 SE pins at 0.383 ns against 0.32)
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose
@@ -66,6 +78,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the stage's own layer ranges and adjustments, which the database does not keep
+if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
 global_route -start_incremental
 dict for {name net} $changed {
   set wire [$net getWire]
@@ -76,6 +94,8 @@ dict for {name net} $changed {
 global_route -end_incremental
 puts "eco: [dict size $changed] nets routed again"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+# the stage's own router settings (the hook runs inside a procedure)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log {*}$::arguments
 eco_parasitics 5_2_eco_after
 eco_slacks "after"

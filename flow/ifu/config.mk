@@ -101,6 +101,7 @@ export HOLD_SLACK_MARGIN = 8
 
 # routing keeps the padding
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_place.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export SKIP_REPORT_METRICS = 1
 
 # the ECO round on the routed database

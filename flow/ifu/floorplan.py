@@ -35,16 +35,20 @@ BAND = 11 * STEP
 SRAM_HEIGHT = 84.0
 SRAM_HALO = 1.08
 ROW_HALO = 1.08
-PIN_CHANNEL = 8.64
 
-# west to east; a pair is (way 0 in MY, way 1 in R0), the data SRAM of
-# way w and chunk c being index 4w + c
+# West to east; a pair is (way 0 in MY, way 1 in R0), the data SRAM of way w
+# and chunk c being index 4w + c. Each pair's pin channel and the gap west of
+# it are given in um. The tag pair's column also holds the valid and LRU
+# state and the hit logic that every chunk reads, and global routing of top
+# run 9 overflowed there with 8.64 um channels and 2.16 um gaps, so that
+# column is the widest.
 SRAM_ROW = [
-    ("chunk 0", "fakeram_256x128", 0, 4),
-    ("chunk 1", "fakeram_256x128", 1, 5),
-    ("tags", "fakeram7_256x34", 0, 1),
-    ("chunk 2", "fakeram_256x128", 2, 6),
-    ("chunk 3", "fakeram_256x128", 3, 7),
+    # role, master, way 0 index, way 1 index, pin channel, gap to the west
+    ("chunk 0", "fakeram_256x128", 0, 4, 10.8, 0.0),
+    ("chunk 1", "fakeram_256x128", 1, 5, 10.8, 8.64),
+    ("tags", "fakeram7_256x34", 0, 1, 17.28, 17.28),
+    ("chunk 2", "fakeram_256x128", 2, 6, 10.8, 17.28),
+    ("chunk 3", "fakeram_256x128", 3, 7, 10.8, 8.64),
 ]
 
 
@@ -86,17 +90,15 @@ def partition_sites(part_size):
 
 def sram_sites(sizes, die_width, sram_y):
     """(role, master, index, x, y, orientation) of every SRAM, the row centred on the die."""
-    groups = []
-    for role, master, west, east in SRAM_ROW:
-        width = sizes[master][0]
-        groups.append((role, master, west, east, width, 2 * width + PIN_CHANNEL))
-    row = sum(group[-1] for group in groups) + 2 * SRAM_HALO * (len(groups) - 1)
+    row = sum(2 * sizes[master][0] + channel + gap for _, master, _, _, channel, gap in SRAM_ROW)
     x = snap((die_width - row) / 2, SITE)
     sites = []
-    for role, master, west, east, width, span in groups:
+    for role, master, west, east, channel, gap in SRAM_ROW:
+        width = sizes[master][0]
+        x = snap(x + gap, SITE, up=True)
         sites.append((f"{role} way 0", master, west, x, sram_y, "MY"))
-        sites.append((f"{role} way 1", master, east, snap(x + width + PIN_CHANNEL, SITE, up=True), sram_y, "R0"))
-        x = snap(x + span + 2 * SRAM_HALO, SITE, up=True)
+        sites.append((f"{role} way 1", master, east, snap(x + width + channel, SITE, up=True), sram_y, "R0"))
+        x = x + 2 * width + channel
     return sites, row
 
 

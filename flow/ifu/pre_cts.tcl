@@ -12,3 +12,7 @@ pad_listed_cells
 
 # the trunk runs on M6 and M7
 set_wire_rc -clock -layer M6
+
+source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
+set tree_nets [build_clock_trunk BUFx24_ASAP7_75t_L]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]

@@ -116,13 +116,14 @@ def read_layers(platform_dir):
 
 def pin_shape(layer, edge, layers, length):
     """(x size, y size, inset) of a pin: it reaches length into the die across the edge,
-    or, on a layer that runs along the edge, lies along it two minimum widths tall with
-    its centre inset by one width."""
+    or, on a layer that runs along the edge, lies along it one minimum width tall on the
+    track one width inside the edge. A pin two widths tall broke M6's rectangle-only rule
+    where the router's wire joined it (partition run 6)."""
     direction, width = layers[layer]
     across = edge in ("north", "south")
     if (direction == "VERTICAL") == across:
         return (width, length, None) if across else (length, width, None)
-    return (length, 2 * width, width) if across else (2 * width, length, width)
+    return (length, width, width) if across else (width, length, width)
 
 
 def snap(value, offset, pitch):

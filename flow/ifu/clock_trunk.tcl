@@ -1,0 +1,131 @@
+# The top's clk_core trunk, built before the tree builder runs: a buffered H
+# in the band from the west port to the four partition clock pins, with the
+# top's own sinks on one tap at the H's centre. The tree builder then builds
+# only the leaf trees below that tap and below the clock gates, because left
+# to itself it reached the partition pins 369 ps after the port (top run 10).
+
+proc trunk_um { value } {
+  return [expr { round($value * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+}
+
+proc trunk_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc trunk_buffer { name master x y input output } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr { [trunk_um $x] - $width / 2 }] [trunk_um $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# buffers that placement's repair put between a clock port and its sinks
+proc clock_port_buffers { port_name } {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        lappend found [$inst getName]
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc remove_port_buffers { port_name } {
+  set buffers [clock_port_buffers $port_name]
+  if { [llength $buffers] } {
+    remove_buffers {*}$buffers
+  }
+  puts "clock trunk: [llength $buffers] buffers removed from $port_name"
+}
+
+proc build_clock_trunk { master } {
+  set block [ord::get_db_block]
+  remove_port_buffers clk_core
+  remove_port_buffers clk_ring
+
+  set port [$block findBTerm clk_core]
+  set port_net [$port getNet]
+  set port_box [$port getBBox]
+  set y [ord::dbu_to_microns [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]]
+  set core [$block getCoreArea]
+  set west [expr { [ord::dbu_to_microns [$core xMin]] + 1.0 }]
+
+  # partition clock pins, west to east
+  set pins {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "ifu_part" } {
+      set iterm [$inst findITerm clk_core]
+      set box [$iterm getBBox]
+      lappend pins [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+        [ord::dbu_to_microns [$box yMax]] $iterm]
+    }
+  }
+  set pins [lsort -real -index 0 $pins]
+  if { [llength $pins] != 4 } {
+    utl::error FLW 960 "Clock trunk: [llength $pins] partition clock pins, not 4."
+  }
+  lassign [lmap pin $pins { lindex $pin 0 }] x0 x1 x2 x3
+  set centre [expr { ($x0 + $x3) / 2.0 }]
+  set west_half [expr { ($x0 + $x1) / 2.0 }]
+  set east_half [expr { ($x2 + $x3) / 2.0 }]
+
+  # port to centre
+  set from_port [trunk_net clk_core_trunk_0]
+  set to_centre [trunk_net clk_core_trunk_1]
+  set centre_net [trunk_net clk_core_trunk_centre]
+  trunk_buffer clk_core_trunk_port $master $west $y $port_net $from_port
+  trunk_buffer clk_core_trunk_west $master $west_half $y $from_port $to_centre
+  trunk_buffer clk_core_trunk_centre $master $centre $y $to_centre $centre_net
+
+  # the H's arms, one buffer above each partition pin
+  set arms {}
+  foreach {name x} [list west $west_half east $east_half] {
+    set net [trunk_net clk_core_trunk_$name\_arm]
+    trunk_buffer clk_core_trunk_$name\_arm $master $x $y $centre_net $net
+    dict set arms $name $net
+  }
+  set index 0
+  foreach pin $pins {
+    lassign $pin x pin_y iterm
+    set arm [dict get $arms [expr { $index < 2 ? "west" : "east" }]]
+    set net [trunk_net clk_core_trunk_part$index]
+    trunk_buffer clk_core_trunk_part$index $master $x [expr { $pin_y + 2.0 }] $arm $net
+    $iterm disconnect
+    $iterm connect $net
+    incr index
+  }
+
+  # the top's own sinks on the centre tap
+  set top_net [trunk_net clk_core_top]
+  trunk_buffer clk_core_trunk_top $master $centre $y $centre_net $top_net
+  foreach iterm [$port_net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_core_trunk_port" } {
+      $iterm disconnect
+      $iterm connect $top_net
+    }
+  }
+  global_connect
+
+  # the tree builder's nets: the top tap, the ring clock and every clock gate's output
+  set tree_nets [list clk_core_top [[[$block findBTerm clk_ring] getNet] getName]]
+  foreach inst [$block getInsts] {
+    if { [is_clock_gate [[$inst getMaster] getName]] } {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  puts "clock trunk: [format %.1f $centre] um centre, partition pins at [format {%.1f %.1f %.1f %.1f} $x0 $x1 $x2 $x3]"
+  return $tree_nets
+}
