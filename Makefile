@@ -7,7 +7,8 @@ PYTHON ?= python3
 
 all: bench
 
-include $(wildcard mk/*.mk)
+# the flows first, since the checks' rules name their results
+include mk/flow_part.mk mk/flow_top.mk $(filter-out mk/flow_part.mk mk/flow_top.mk,$(sort $(wildcard mk/*.mk)))
 
 RTL := rtl/ifu_pkg.sv $(filter-out rtl/ifu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

@@ -18,7 +18,7 @@ PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) NUM_CORES=$(PART_CORES) \
   DONT_USE_CELLS='$(PART_DONT_USE)'
 
-.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-final part-early \
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-eco part-final part-early \
   part-abstract check-floorplan-part check-floorplan-bad part-image
 
 part-synth:
@@ -46,6 +46,11 @@ part-route:
 
 # KLayout draws a DEF wire whose last point carries an extension with that
 # extension at its whole end, so such ends are split off before streaming
+# the ECO round again on the routed database; part-final then refills and
+# streams from it
+part-eco:
+	$(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco
+
 part-final:
 	$(PART_ORFS) $(PART_RESULTS)/6_final.def
 	python3 $(PART_ROOT)/scripts/def_split_extensions.py $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.split.def

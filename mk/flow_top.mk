@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' PART_VIEWS=$(TOP_PART_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early check-floorplan-top \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-early check-floorplan-top \
   top-image
 
 # the netlist only: the database is built by the floorplan, which needs the
@@ -41,6 +41,9 @@ top-grt:
 
 top-route:
 	$(TOP_ORFS) route
+
+top-eco:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco
 
 # KLayout draws a DEF wire whose last point carries an extension with that
 # extension at its whole end, so such ends are split off before streaming

@@ -35,6 +35,21 @@ proc eco_snapshot { } {
   return $found
 }
 
+# {net {instance/pin ...}} for every signal net, since pin swaps and removed
+# buffers change a net's pins without moving or resizing a cell (top run 11
+# left eleven nets with an unrouted pin)
+proc eco_net_snapshot { } {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
 # the routed database as it stands, to start again from if the round fails
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
@@ -49,6 +64,7 @@ if { $setup >= 0 && $hold >= 0 && $slews == 0 } {
 }
 
 set before [eco_snapshot]
+set nets_before [eco_net_snapshot]
 
 # SRAM inputs that miss setup take their clock later where the outputs allow
 source [file dirname [info script]]/padding.tcl
@@ -59,12 +75,27 @@ skew_macro_clocks slow BUFx2_ASAP7_75t_L 25 10
 # (partition run 6: 46 SE pins at 0.383 ns against 0.32)
 repair_design
 repair_timing_helper
+
+# Only new and resized cells move. Legalizing around them moved enough
+# neighbours to send 5,654 nets back to the router (partition run 6).
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+       && [dict get $before $name] eq [concat [[$inst getMaster] getName] [$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # nets of every new, resized or moved instance lose their wires and are
 # routed again from new guides
-set block [ord::get_db_block]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -78,6 +109,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name pins} [eco_net_snapshot] {
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins } {
+    dict set changed $name [$block findNet $name]
+  }
+}
+
 # the stage's own layer ranges and adjustments, which the database does not keep
 if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
   source $::env(FASTROUTE_TCL)

@@ -8,6 +8,8 @@ proc trunk_um { value } {
   return [expr { round($value * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
 }
 
+# nets take their own prefix, since a net and an instance of one name break
+# a Verilog netlist
 proc trunk_net { name } {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -83,9 +85,9 @@ proc build_clock_trunk { master } {
   set east_half [expr { ($x2 + $x3) / 2.0 }]
 
   # port to centre
-  set from_port [trunk_net clk_core_trunk_0]
-  set to_centre [trunk_net clk_core_trunk_1]
-  set centre_net [trunk_net clk_core_trunk_centre]
+  set from_port [trunk_net clk_core_trunk_net_0]
+  set to_centre [trunk_net clk_core_trunk_net_1]
+  set centre_net [trunk_net clk_core_trunk_net_centre]
   trunk_buffer clk_core_trunk_port $master $west $y $port_net $from_port
   trunk_buffer clk_core_trunk_west $master $west_half $y $from_port $to_centre
   trunk_buffer clk_core_trunk_centre $master $centre $y $to_centre $centre_net
@@ -93,7 +95,7 @@ proc build_clock_trunk { master } {
   # the H's arms, one buffer above each partition pin
   set arms {}
   foreach {name x} [list west $west_half east $east_half] {
-    set net [trunk_net clk_core_trunk_$name\_arm]
+    set net [trunk_net clk_core_trunk_net_$name\_arm]
     trunk_buffer clk_core_trunk_$name\_arm $master $x $y $centre_net $net
     dict set arms $name $net
   }
@@ -101,7 +103,7 @@ proc build_clock_trunk { master } {
   foreach pin $pins {
     lassign $pin x pin_y iterm
     set arm [dict get $arms [expr { $index < 2 ? "west" : "east" }]]
-    set net [trunk_net clk_core_trunk_part$index]
+    set net [trunk_net clk_core_trunk_net_part$index]
     trunk_buffer clk_core_trunk_part$index $master $x [expr { $pin_y + 2.0 }] $arm $net
     $iterm disconnect
     $iterm connect $net

@@ -39,6 +39,8 @@ PART_SRAMS = fakeregfile_64x64 fakeregfile_128x64
 export ADDITIONAL_LIBS = $(foreach sram,$(TOP_SRAMS) $(PART_SRAMS),$(PLATFORM_LIB_DIR)/$(sram).lib) \
   $(PART_SLOW_LIB)
 export GDS_ALLOW_EMPTY = fake.*
+# the partition's own layout goes into the top's GDS
+export ADDITIONAL_GDS = $(wildcard $(PART_VIEWS)/6_final.gds)
 
 # corners: WC for synthesis, SS for setup and FF for hold
 export CORNER = WC
