@@ -51,13 +51,20 @@ and the GDS was made again from the routed database before the ECO.
 Extraction now runs on a copy in a session of its own, and ``make part-eco``
 runs the round again on the routed database.
 
-Sign-off, before the second ECO round
--------------------------------------
+A second round (``make part-eco``) added one buffer for the SE slew and
+four hold buffers, but legalizing moved enough neighbours to send 5,654
+nets back to the router, whose passes had not converged (543 violations at
+pass 3) after an hour. It was stopped, and the GDS stands on the routed
+database without any ECO. The round now holds unchanged cells in place
+while legalizing.
 
-``signoff run signoff/ifu_part.toml -j 6`` on the routed database before any
-ECO (report kept in ``build/lead/signoff-part-run6-drt.json``)::
+Sign-off
+--------
 
-    SIGNOFF FAIL ifu_part: 23 passed; failed: routing, drc, slack, electrical, record
+``signoff run signoff/ifu_part.toml`` on that database, first with
+``--record``, then once more with the misses listed in ``signoff/pending``::
+
+    SIGNOFF OPEN ifu_part: 24 passed; open: routing, drc, slack, electrical
 
 =================  =========================================================
 check              result

@@ -16,3 +16,6 @@ top-7-reset-cone,detailed placement,-73.9,-400,-12.1,0.10,,3519,uncommitted work
 top-8-miss-counter,detailed placement,-7.6,-7.6,-10.7,0.10,,,5b86ade,2026-12-20
 part-5-clock-tree,clock tree and global routing (detailed routing unfinished at landing),-23.5,-44.0,-16.6,0,5 (DRT pass 21),7254,working tree on 9dba4e7 and ff44a05,2026-12-20
 top-9-clock-tree,clock tree (global routing unfinished at landing),-250.4,-74301,5.0,,,4100,working tree on ef07542 and 9b86195,2026-12-20
+part-6-full-pass,synthesis to GDS and signoff (OPEN),2.8,0,-26.6,0,2 router + 2 deck (clock pin),7188,288b536 flow with 11c94c9 ECO and streaming,2026-12-20
+top-10-stock-trunk,clock tree and global routing (34 overflows),-237.8,-3267.8,-25.0,34,,,288b536 flow with 11c94c9 floorplan,2026-12-20
+top-11-clock-trunk,floorplan to GDS and signoff,-120.4,-2518,-59.1,0,0 router,,11c94c9 and 58d22c9,2026-12-20

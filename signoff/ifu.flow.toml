@@ -110,3 +110,9 @@ VSS = [
 name = ["simd*_live"]
 modes = ["func"]
 output_ns = [0.0, 0.765]
+
+# Requests are whole 64-byte lines (interface, L2 ports).
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]", "l2_req_addr[3]", "l2_req_addr[4]", "l2_req_addr[5]"]
+reason = "the L2 request carries a 64-byte line address, whose bits 5:0 are zero"
