@@ -162,6 +162,7 @@ def check_pins(report, block, order_path):
     width, height = um(block, die.dx()), um(block, die.dy())
     expected = {pin.name: (pin, x, y) for pin, x, y in
                 pin_order.locations(pin_order.read(order_path), pin_order.read_tracks(PLATFORM), width, height)}
+    layers = pin_order.read_layers(PLATFORM)
     wrong = []
     missing = []
     for bterm in block.getBTerms():
@@ -175,8 +176,12 @@ def check_pins(report, block, order_path):
         shapes = [(box.getTechLayer().getName(), box) for bpin in bterm.getBPins() for box in bpin.getBoxes()]
         good = False
         for layer, box in shapes:
-            on_edge = {"north": box.yMax() == die.yMax(), "south": box.yMin() == die.yMin(),
-                       "east": box.xMax() == die.xMax(), "west": box.xMin() == die.xMin()}[pin.edge]
+            # a pin on a layer that runs along its edge stands on the track one width inside
+            gap = {"north": die.yMax() - box.yMax(), "south": box.yMin() - die.yMin(),
+                   "east": die.xMax() - box.xMax(), "west": box.xMin() - die.xMin()}[pin.edge]
+            along = (layers.get(layer, ("", 0.0))[0] == "VERTICAL") != (pin.edge in ("north", "south"))
+            inset = block.getDbUnitsPerMicron() * layers.get(layer, ("", 0.0))[1] / 2 if along else 0
+            on_edge = abs(gap - inset) < 1
             centre = um(block, box.xMin() + box.xMax()) / 2
             if layer == pin.layer and on_edge and (pin.edge not in ("north", "south") or abs(centre - x) < 0.002):
                 good = True
