@@ -18,8 +18,11 @@ row, is in `runs/ifu-6_final.png`.
 The design is **not signed off**. The RTL is frozen (see the plan, RTL
 freeze): the partition outline is 108.864 x 129.6 um and the die 470.016 x
 241.92 um (0.1137 mm2). This state is the first full pass: both levels are
-routed to GDS and `signoff` has run in full on each. Every miss is listed in
-`signoff/pending` with its figure, and the main ones below.
+routed to GDS and `signoff` has run in full on each: `ifu_part` is SIGNOFF
+OPEN (24 checks pass; routing, drc, slack and electrical open) and `ifu` is
+SIGNOFF OPEN (22 pass; macros, ir, drc, lvs, slack, clocks, electrical and
+levels open). Every miss is listed in `signoff/pending` with its figure, and
+the main ones below.
 
 ## Targets and results
 
