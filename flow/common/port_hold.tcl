@@ -5,12 +5,14 @@
 # paths to the same pin as well (partition run 10: 80 ps of buffers between
 # simd_pick[6] and the op queue's avail register, -12.5 ps of setup), so
 # these endpoints get their delay at their own data pin instead, one buffer
-# a pass, while their setup slack allows it. Endpoints whose setup slack is
-# too small are left to repair. The passes are those of scan_hold.tcl,
-# which is sourced first.
+# a pass, while their setup slack allows it, or else at the input of their
+# short path nearest the register that allows it. Endpoints with neither are
+# left to repair. The passes are those of scan_hold.tcl, which is sourced
+# first.
 
-# {pin iterm} of register data pins whose worst hold path at some corner
-# starts at one of the ports, misses the margin and has setup slack to spare
+# {pin iterm} of register data pins, or gate inputs on their short path,
+# whose worst hold path at some corner starts at one of the ports, misses
+# the margin and has setup slack to spare
 proc port_hold_pins { ports margin_ps setup_floor_ps } {
   set found {}
   foreach corner $::env(CORNERS) {
@@ -26,6 +28,7 @@ proc port_hold_pins { ports margin_ps setup_floor_ps } {
   # stopped openroad on an assertion.
   set pins {}
   set short 0
+  set branch {}
   foreach name [dict keys $found] {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
@@ -33,18 +36,60 @@ proc port_hold_pins { ports margin_ps setup_floor_ps } {
       continue
     }
     if { [get_property $pin slack_max] < $setup_floor_ps } {
-      incr short
+      dict set branch $name 1
       continue
     }
     lappend pins $pin $iterm
   }
-  puts "port hold: [expr { [llength $pins] / 2 }] data pins to delay, $short left to repair for their setup slack"
+  # Where the data pin has too little setup slack, the short path often
+  # reaches it through a gate input that the long paths do not pass
+  # (partition run 12: simd_op_ready into spare_count[1], 34.3 ps of setup
+  # at SS at the data pin and 195.4 ps at the OR4 input on the short path),
+  # so the delay goes on the input of the short path nearest the register
+  # whose setup slack keeps the floor.
+  set chosen {}
+  foreach name [dict keys $branch] {
+    set input [short_branch_pin $ports $name $setup_floor_ps]
+    if { $input eq "" } {
+      incr short
+    } elseif { ![dict exists $chosen $input] } {
+      dict set chosen $input 1
+      set pin [get_pins $input]
+      lappend pins $pin [sta::sta_to_db_pin $pin]
+    }
+  }
+  puts "port hold: [expr { [llength $pins] / 2 }] pins to delay ([dict size $chosen] on short branches),\
+    $short left to repair for their setup slack"
   return $pins
+}
+
+# the full name of the cell input on the worst hold path from the ports to
+# the register data pin, nearest the register, whose setup slack at every
+# corner is at least the floor; empty if none
+proc short_branch_pin { ports name setup_floor_ps } {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -from $ports -to [get_pins $name] \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if { ![$pin is_top_level_port] && [sta::pin_direction $pin] eq "input" } {
+        lappend names [get_full_name $pin]
+      }
+    }
+  }
+  # the path's pins run from the register back to the port; the data pin
+  # itself was read already, and the first cell after the port drives every
+  # path of the input
+  foreach input [lrange $names 1 end-1] {
+    if { [get_property [get_pins $input] slack_max] >= $setup_floor_ps } {
+      return $input
+    }
+  }
+  return ""
 }
 
 proc repair_port_hold { ports buffer_cell margin_ps setup_floor_ps { passes 10 } { refresh 1 } } {
   lassign [delay_pins_in_passes [list port_hold_pins $ports $margin_ps $setup_floor_ps] \
     $buffer_cell port_hold $passes $refresh] count done
-  puts "port hold: $count delay buffers at data pins in $done passes"
+  puts "port hold: $count delay buffers in $done passes"
   return $count
 }
