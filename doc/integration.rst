@@ -9,10 +9,17 @@ register ring node. Ports and their behaviour are specified in the
 "Interface" document. Floorplan, clocking and budgets are derived in the
 "Instruction fetch and decode unit: plan" document, called the plan below.
 
-The block is not signed off. The latest routed databases are partition
-run 8 and top run 14, and each measured figure below names the run that
-gave it. Each open miss stands in ``signoff/pending`` with its figure and
-cause.
+The block is not signed off. The partition of record is partition run 12
+(commit 8a1c77e, signed off from the same commit). The top of record is top
+run 17 (commit e9be37c, signed off from 9533d8a), which was built on the
+views of partition run 11. Every figure of top run 17, and every flat
+figure across the two levels, therefore rests on partition run 11 and not
+on partition run 12. No top built on partition run 12's views had finished when
+these notes were written.
+
+Each measured figure below names the run that gave it. A figure that no
+later run recorded keeps its older run and is marked as such. Each open miss
+stands in ``signoff/pending`` with its figure and cause.
 
 Outline and placement
 ---------------------
@@ -24,8 +31,9 @@ by the rules of the plan (Die and placement grid).
 item                   value
 =====================  =====================================================
 outline                470.016 um by 241.92 um (1.943:1)
-partitions             ``u_part<n>``, 108.864 um by 129.6 um, in R0 at
-                       x = 5.184 + 117.504n um and y = 6.912 um
+partitions             ``u_part<n>``, 108.864 um by 129.6 um (the LEF of
+                       partition run 12), in R0 at x = 5.184 + 117.504n um
+                       and y = 6.912 um
 cache SRAM row         ten SRAMs along the north edge, bottom edge at
                        y = 155.52 um, from x = 103.032 um, 263.94 um wide
 signal layers          M1 to M7 (partitions M1 to M6)
@@ -55,6 +63,10 @@ tracks reserved and taken out of the grid  1,836             top run 14
 tracks left to the block's routing         5,508             top run 14
 =========================================  ================  ==============
 
+These counts were read on top run 14, and no later top run recorded them.
+They follow from the die width alone, as derived in the plan
+(Manufacturability rules).
+
 The floorplan step removes the reserved tracks from the block's routing grid
 and covers each with a routing obstruction one wire wide, and no power shape
 lies on them. The chip may route its own buses on these tracks anywhere over
@@ -64,8 +76,9 @@ to M8 through stacks and bridges on the middle free track of each group of
 four (``k mod 4 = 1``).
 
 The rule report (``make check-rules``) counts signal segments and vias on
-reserved tracks. It found none in partition run 8, which routes no M7. The
-count on the database of top run 14 is not recorded.
+reserved tracks. It found none on top run 17. The partition routes nothing
+above M6 (sign-off's routing check of partition run 12), so it has no M7
+shape of its own.
 
 Pins
 ----
@@ -115,42 +128,47 @@ those of SIMD 0 moved east by 117.504n um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 13 9 22 12
+   :widths: 36 11 8 22 23
 
    * - pins, west to east
-     - offset from the partition's west edge, um
+     - group start in the pin order, um
      - pitch, um
-     - SIMD 0 in the top, x from and to, um
-     - run
+     - pin centres in the partition, partition run 12, um
+     - SIMD 0 in the top, top run 14, um
    * - ``simd<n>_redirect_valid``, ``redirect_wave[3]`` to ``[0]``,
        ``redirect_pc[47]`` to ``[0]``
      - 2.976
      - 0.288
+     - 2.988 to 17.964
      - 8.172 to 23.148
-     - top run 14
-   * - ``simd<n>_live``
+   * - ``simd<n>_live`` (top only)
      - 19.200
      -
+     -
      - 24.396
-     - top run 14
    * - ``simd<n>_op_data[63]`` to ``[0]``, ``op_valid``, ``op_wave[3]`` to
        ``[0]``, in front of the low queue SRAM
      - 26.208
      - 0.288
+     - 26.220 to 45.804
      - 31.404 to 50.988
-     - top run 14
    * - ``simd<n>_pick[0]``, ``op_avail[0]``, ``pick[1]``, ``op_avail[1]`` and
        so on to ``op_avail[15]``, then ``op_ready``, in front of the channel
        between the queue SRAMs
      - 46.560
      - 0.384
+     - 46.572 to 58.860
      - 51.756 to 64.044
-     - top run 14
    * - ``simd<n>_op_data[127]`` to ``[64]``, in front of the high queue SRAM
      - 59.808
      - 0.288
+     - 59.820 to 77.964
      - 65.004 to 83.148
-     - top run 14
+
+The top's positions were read on top run 14, and no later top run recorded
+them. The pin order has not changed since, and each of those pins lies
+exactly 5.184 um (the origin of ``u_part0``) east of its partition pin in
+the LEF of partition run 12.
 
 The order must match the scheduler's. The pick, ``op_avail`` and
 ``op_ready`` pins must stay at the middle of the span, because the pick
@@ -185,7 +203,8 @@ SRAM row, in the order below from west to east.
      - 251.148 to 354.780
      - top run 14
 
-The pitch was 0.816 um in top run 14.
+The pitch was 0.816 um in top run 14. No later top run recorded the L2 or
+west pin positions, and the script that places them has not changed since.
 
 West pins
 ~~~~~~~~~
@@ -232,9 +251,10 @@ West pins
 ``clk_ring`` one partition strap pitch (5.376 um) lower, in the same gap
 between the partitions' M6 strap pairs.
 
-The partition's pins are on M5 on its north and south edges, with
-``clk_core`` on M6 at the middle of the north edge and ``rst_core_n`` on the
-south edge beside ``op_ready``. The chip sees them only through the top.
+The partition's signal pins are on M5 on its north and south edges (382 and
+220 pins in the LEF of partition run 12), with ``clk_core`` on M6 at the
+middle of the north edge (x = 54.444 um) and ``rst_core_n`` on the south edge
+beside ``op_ready`` (x = 59.244 um). The chip sees them only through the top.
 
 Clocks
 ------
@@ -247,11 +267,13 @@ pin             functional mode                           scan shift
                 ``clk_core``
 ==============  ========================================  =================
 
-``clk_core`` drives an H trunk of ``BUFx24`` cells in the band, which feeds
-each partition's clock pin, the cache SRAMs and the top's registers. The
-core registers and SRAM clock pins of both levels are balanced to one target
-latency. ``clk_ring`` reaches only the ring node at the west end of the band.
-It must run for the core to leave reset.
+``clk_core`` drives an H trunk of ``BUFx24`` cells in the band. Its centre
+buffer drives the two arms alone, and the arms feed the four partitions'
+clock pins. A tap buffer beside the centre buffer, on the same input, feeds
+the cache SRAMs, the top's registers and the middle branch down to the
+strip. The core registers and SRAM clock pins of both levels are balanced to
+one target latency. ``clk_ring`` reaches only the ring node at the west end
+of the band. It must run for the core to leave reset.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -260,28 +282,65 @@ The port budgets count from the mean clock arrival at the block's
 registers. The chip's tree must therefore reach the block's ``clk_core`` pin
 earlier than the SIMD schedulers' and L2's registers by the block's mean
 latency, and the same holds for ``clk_ring`` and the ring's neighbours.
-No Liberty view of the top has been written from top run 14, so the figures
+No Liberty view of the top has been written from top run 17, so the figures
 below stand in for it. They are counted from the top's clock pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 12 12 24
+   :widths: 40 11 11 11 27
 
-   * - mean clock arrival at the registers, sign-off
+   * - mean clock arrival at the top's registers
      - SS
      - TT
      - FF
      - run
-   * - ``clk_core``
+   * - ``clk_core``, after routing (the flow's extraction)
+     - 504.0 ps
+     - not recorded
+     - 348.7 ps
+     - top run 17
+   * - ``clk_core``, sign-off
      - 522.0 ps
      - 414.3 ps
      - 353.7 ps
-     - top run 14
-   * - ``clk_ring``
+     - top run 14, not recorded for a later top
+   * - ``clk_ring``, sign-off
      - 220.5 ps
      - 166.9 ps
      - 137.9 ps
-     - top run 14
+     - top run 14, not recorded for a later top
+
+The arms of top run 17 reach the four partition pins at 303.4 to 307.6 ps
+at SS and 233.1 to 236.0 ps at FF, within 4.2 ps of one another. The top
+balances its own sinks to the partition pin's arrival plus the insertion of
+the partition's slow view, which the flow takes as the midpoint of the
+view's rising ``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``clk_core``. Top run 17 read 227.3 ps from the view of partition run 11.
+The views of partition run 12 give the figures below, and the midpoint at
+SS is 239.3 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ``clk_core`` of ``ifu_part``, partition run 12
+     - SS
+     - TT
+     - FF
+   * - ``min_clock_tree_path``, rising, in the Liberty view
+     - 210.1 ps
+     - 169.3 ps
+     - 146.1 ps
+   * - ``max_clock_tree_path``, rising, in the Liberty view
+     - 268.4 ps
+     - 214.7 ps
+     - 188.0 ps
+   * - mean arrival at the registers, sign-off
+     - 279.0 ps
+     - 215.2 ps
+     - 183.0 ps
+
+Sign-off of partition run 12 puts the skew of its tree at 43.5 ps at SS.
 
 ``make check-clock`` measures the ``clk_core`` arrival flat, with the
 partitions' netlists in the top and the extracted parasitics of both levels,
@@ -294,26 +353,23 @@ at SS with the 5% late derate.
    * - flat figure at SS
      - value
      - run
-   * - earliest sink (a cache data SRAM)
-     - 480.7 ps
-     - partition run 8, top run 14
-   * - latest sink, the insertion delay (an align register of
-       ``u_part1``), limit 600 ps
-     - 604.4 ps
-     - partition run 8, top run 14
+   * - earliest sink (``simd_live_q[2]``, a SIMD live register)
+     - 496.2 ps
+     - partition run 11, top run 17
+   * - latest sink, the insertion delay (``u_icache.stage_tag_q[0]``, a
+       register of the cache's tag stage), limit 600 ps
+     - 602.4 ps
+     - partition run 11, top run 17
    * - skew over every core register and SRAM clock pin, limit 100 ps
-     - 123.7 ps
-     - partition run 8, top run 14
-   * - arrival at the top's sinks outside the partitions
-     - 480.7 to 601.6 ps
-     - partition run 8, top run 14
-   * - arrival at the partitions' sinks
-     - 525.8 to 604.4 ps
-     - partition run 8, top run 14
+     - 106.2 ps
+     - partition run 11, top run 17
 
-The insertion delay and the skew miss their limits. Sign-off holds the
-registers on port paths within 58.8 ps of their mean arrival, and at the top
-they lay within 42.3 ps at SS (top run 14).
+The insertion delay and the skew miss their limits. The latest sink is now
+one of the top's own registers, not a partition register. Sign-off holds the
+registers on port paths within 58.8 ps of their mean arrival. In partition
+run 12 they lie within 20.5 ps at SS. The top's clock check passed in top run
+17 without a recorded figure, and the last recorded one is 42.3 ps at SS
+(top run 14).
 
 Resets
 ------
@@ -440,15 +496,15 @@ The block has 36 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
    * - ``[8n+7:8n]``
      - ``u_part<n>``, ``clk_core``
      - 1,181 (seven chains) and 1,180 (one)
-     - partition run 8
+     - partition run 12
    * - ``[34:32]``
      - top, ``clk_core``
      - 1,452, 1,453 and 1,453
-     - top run 14
+     - top run 14, not recorded for a later top
    * - ``[35]``
      - top ring node, ``clk_ring``
      - 308
-     - top run 14
+     - top run 14, not recorded for a later top
 
 In scan shift both clocks run at 10 ns with ``scan_en`` high, and the scan
 ports have a quarter of the period of their chain's clock as budget. The
@@ -456,18 +512,27 @@ flops are stitched by clock-gate group and location after global placement.
 The order is in the chain files that the flow writes (``scan_chains.txt``
 for the partition, ``scan_chains_clk_core.txt`` and
 ``scan_chains_clk_ring.txt`` for the top). Every stage inverts, because
-``SDFHx1`` has only an inverted output.
+``SDFHx1`` has only an inverted output. The flow ends a chain of odd
+length in an inverter and one of even length in a buffer, so every chain
+carries the data from its ``scan_in`` to its ``scan_out`` without
+inversion.
 
 ``scan_en`` feeds the scan flops and the SE pins of the clock gates, so the
 gates are open in shift. Inside each partition it is distributed by a buffer
 tree with its root at the pin, built so that each enable pin sees under
-150 ps of slew at SS. Sign-off holds ``scan_en`` at 0 in functional mode
+150 ps of slew at SS with placement parasitics. After routing, the worst
+slew of partition run 12 at SS is at such an enable pin, 303.6 ps against
+the 320 ps limit. Sign-off holds ``scan_en`` at 0 in functional mode
 and at 1 in shift, so no path from ``scan_en`` is timed in either mode. The
 chip must change ``scan_en`` only while the clocks run at the shift period or
 are stopped.
 
-The shift simulation through all chains is recorded for partition run 8
-only.
+The shift simulation through every chain of the partition
+(``make scan-sim-part``) passed on the final netlist and chain file of
+partition run 12, with 8 chains and 9,447 flops in 1,437 shift cycles, and
+found each chain non-inverting. No shift simulation of the top's chains is
+recorded. Sign-off found no port that meets logic without a buffer in
+partition run 12, and the check is not among the open misses of top run 17.
 
 Power
 -----
@@ -476,7 +541,7 @@ The block has one supply net (``VDD``) and one ground net (``VSS``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 60 16
+   :widths: 12 12 58 18
 
    * - level
      - layer
@@ -487,18 +552,19 @@ The block has one supply net (``VDD``) and one ground net (``VSS``).
      - 56 straps for each net, 2.0 um wide, over the whole height, VDD
        centred at x = 4.166 + 8.334i um and VSS at x = 8.333 + 8.334i um
        (i = 0 to 55)
-     - top run 14
+     - top run 14, not recorded for a later top
    * - ``ifu_part``
      - M6
-     - 24 straps for each net, 0.288 um wide, x = 1.296 to 107.568 um,
+     - 24 straps for each net, 0.288 um wide, x = 0.864 to 108.0 um,
        5.376 um apart, the first VSS strap centred at y = 1.744 um and each
        VDD strap 0.384 um above its VSS strap
-     - partition run 8
+     - partition run 12
 
 Sign-off takes the chip's bumps as the sources, each rail's bumps 50 um
 apart on M9. VDD bumps are at (12.5 + 50i, 25 + 50j) um and VSS bumps at
 (50i, 50j) um from the block's south-west corner, wherever the M9 strap lies
-wholly inside the core, which gives 50 VDD and 36 VSS bumps.
+wholly inside the core, which gives 50 VDD and 36 VSS bumps. Each bump is
+given as five source points 3 um apart along the strap under its 16 um pad.
 ``flow/ifu/power_bumps.py`` writes them into the top's sign-off
 configuration. The chip's grid must deliver the full supply at these bumps,
 because the block takes the whole 3% static drop.
@@ -509,61 +575,70 @@ Static IR drop
 The 3% limit per rail is shared between the levels, and their drops add.
 The top's share runs from the bumps to the partitions' M6 pins and the
 top's cells, and the partition's from its M6 pins to its cells. The
-shares are taken of 0.63 V, the SS supply.
+shares are taken of 0.63 V, the SS supply, and both levels are analysed at
+SS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 12 26 26 14
+   :widths: 12 9 11 26 24 18
 
    * - level
      - share
      - at 0.63 V
-     - VDD measured
-     - VSS measured
+     - worst net
+     - other net
      - run
    * - ``ifu_part``
      - 1%
      - 6.3 mV
-     - 1.23% (7.8 mV) of 0.63 V
-     - 1.49% (9.4 mV) of 0.63 V
-     - partition run 8
+     - VDD, 0.97% (6.1 mV)
+     - VSS, 0.64% (4.1 mV)
+     - partition run 12
    * - ``ifu``
      - 2%
      - 12.6 mV
-     - 1.54% (10.7 mV) of 0.7 V
-     - 1.70% (11.9 mV) of 0.7 V
-     - top run 14
+     - 1.65%
+     - not recorded
+     - top run 17
 
-The partition misses its share at a clock delay buffer of the high queue
-SRAM. The top's analysis ran at the TT supply of 0.7 V.
+Both levels meet their shares. The partition's worst VDD point is a hold
+buffer near its north-east corner. Its analysis feeds the 24 M6 pin straps
+of each net as ideal supplies. The top's analysis of top run 17 ran with
+the views of partition run 11.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off computes power from the activity of the bench's workload run
-(``+test=workload``), in which all four partitions pick on cache hits, over a
-window of 2,116.8 ns (partition run 8 and top run 14).
+Sign-off computes power at SS from the activity of the bench's workload run
+(``+test=workload``), in which all four partitions pick on cache hits. In
+partition run 12 the activity is counted from 1,253 to 3,369.8 ns of the run
+(2,116.8 ns).
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 18 24
+   :widths: 44 16 16 24
 
    * - figure
      - value
      - corner
      - run
    * - one partition
-     - 44.3 mW
+     - 44.0 mW
      - SS
-     - partition run 8
+     - partition run 12
    * - the unit, four partitions and the top
-     - 228.5 mW
-     - TT
-     - top run 14
+     - 225.8 mW
+     - SS
+     - top run 17, with partition run 11's views
    * - throughput of the workload
      - 3.996 ops per cycle at 4.774 fetched bytes per op
      - RTL simulation
-     - sign-off of partition run 8
+     - sign-off of partition run 12
+
+The SRAMs' power is only what their Liberty views and the macro figures of
+the plan (Static IR drop) state, and the activity comes from a simulation
+without cell delays, which leaves out glitch power. Power and IR drop are
+therefore estimates.
 
 Timing views and constraints
 ----------------------------
@@ -573,8 +648,9 @@ must arrive no later than its budget after the mean clock arrival at the
 block's registers. For an output, the budget is the time left to the chip's
 logic between the pin and the next edge. The budgets assume that each input
 is driven by a cell no weaker than ``BUFx2_ASAP7_75t_R`` and that each
-output drives at most 5 fF. Timing is signed off at SS (0.63 V, 100 C),
-TT and FF with 5% on-chip variation on extracted parasitics.
+output drives at most 5 fF. Timing is signed off at SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C) with 5% on-chip variation on extracted
+parasitics.
 
 The SRAMs are the kit's abstract models (``fakeregfile_64x64`` and
 ``fakeregfile_128x64`` in the partition, ``fakeram_256x128`` and
@@ -585,32 +661,59 @@ estimate. This covers the queue SRAM read that follows the pick, the cache
 lookup and the cache's fill write.
 
 The partition's views (``ifu_part_slow.lib``, ``ifu_part_typ.lib``,
-``ifu_part_fast.lib``) are timing models that ``make part-abstract`` writes
-from the routed database of partition run 8 and its SPEF, with propagated
+``ifu_part_fast.lib``) are timing models that ``make part-abstract`` wrote
+from the final database of partition run 12 and its SPEF, with propagated
 clocks and an undriven ``clk_core``, one corner in each session. They rest on
-the SRAM views above. The top has no LEF or Liberty view from top run 14, so
-the chip times the block flat from the netlists and SPEF of both levels, as
+the SRAM views above. Top run 17 was built on the views of partition run 11.
+The top has no LEF or Liberty view from top run 17, so the chip times the
+block flat from the netlists and SPEF of both levels, as
 ``make check-flat-timing`` does.
+
+Sign-off of each level, functional mode (an estimate wherever the path
+passes an SRAM):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - check
+     - ``ifu_part``, partition run 12
+     - ``ifu``, top run 17 on partition run 11's views
+   * - setup at SS
+     - +14.9 ps for registers, +6.8 ps for outputs (``rst_core_n`` to
+       ``simd_op_avail``)
+     - -4.5 ps on one endpoint (``u_icache.fill_line_q[1]`` into a data
+       SRAM's ``ce_in``)
+   * - hold at SS and TT
+     - +27.2 ps and +6.8 ps
+     - met, +10.0 ps at TT
+   * - hold at FF
+     - -8.4 ps on 13 endpoints, ``simd_op_ready`` into the op queue
+     - -1.9 ps on three endpoints, ``l2_ret_data`` into the fill buffer
+   * - slew at SS
+     - met, worst 303.6 ps against 320 ps
+     - one pin at 324.5 ps
+
+In shift mode partition run 12 meets setup and hold at every corner (hold
++4.8 ps at FF), and top run 17 has the same hold miss at FF as in
+functional mode.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 16 34
 
-   * - flat timing, functional mode
+   * - flat timing
      - worst slack
      - run
-   * - setup at SS (450 endpoints, the partition's registered-redirect
-       fanout in every copy)
-     - -39.5 ps
-     - partition run 8, top run 14
-   * - hold at SS (the top's park queues)
-     - -20.7 ps
-     - partition run 8, top run 14
-   * - hold at FF (the top's park queues)
-     - -41.6 ps
-     - partition run 8, top run 14
+   * - setup at SS, functional mode (one endpoint, the top's fill-line path
+       into a data SRAM)
+     - -4.5 ps
+     - partition run 11, top run 17
+   * - hold at FF, functional and shift modes (one endpoint)
+     - -4.7 ps
+     - partition run 11, top run 17
 
-Flat timing in shift mode has not finished on these databases.
+Flat setup in shift mode is not recorded for this pair.
 
 Hand-off
 --------
@@ -620,6 +723,12 @@ from the final databases, and ``make check-handoff`` fails on any view that
 is missing or empty. The partition's GDS, LEF and Liberty are copied after
 the same checksum test that the top's flow makes, because they are the views
 that the top was built and signed off on.
+
+``make handoff`` has not been run on the runs of record. The views of
+partition run 12 were written by ``make part-abstract``, and no view of the
+top was written from top run 17. Top run 17 rests on partition run 11's
+views, so a hand-off of partition run 12 needs a top built and signed off on
+the views of partition run 12.
 
 =========================  ======================================  ======================================
 view                       ``ifu_part/``                           ``ifu/``
@@ -658,8 +767,16 @@ Known limitations
 - The outline is 1.943:1 rather than 2:1. The partition height, the band and
   the SRAM row fix the height, and the partition is narrower than the
   planned 112.32 um.
-- The ECO round did not complete in partition run 8 or top run 14, so the
-  setup, hold and slew repairs it carries are missing from both databases.
-- The scan inputs ``scan_in[1]``, ``[5]``, ``[6]`` and ``[7]`` of each
-  partition (partition run 8) and ``scan_in[34]`` (top run 14) drive a
-  flop's scan input without a buffer.
+- Partition run 12 misses hold at FF by 8.4 ps on 13 endpoints fed by
+  ``simd_op_ready``. Top run 17 misses setup at SS by 4.5 ps and hold at FF
+  by 1.9 ps, each on a single path, and has one pin over the slew limit. A
+  second ECO round was tried on each database and stopped, so neither
+  carries its repairs.
+- Measured flat, the core clock misses its limits with 106.2 ps of skew and
+  602.4 ps of insertion delay (partition run 11, top run 17).
+- The rule report finds clock trunk segments off their layers beyond the
+  1.0 um pin-access reach, 606 in partition run 12 and 394 in top run 17.
+  The detailed router takes M4 between tree buffers that stand side by
+  side. Top run 17 also has six listed cells without their padding, and
+  partition run 12 has none.
+- The DRC of top run 17 had no verdict when these notes were written.
