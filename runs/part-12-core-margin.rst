@@ -109,6 +109,11 @@ without a top (so without the top's M7 frames)::
 The first ECO round now pads the cells it places (run 11: 11 unpadded).
 Trial 12t is the third attempt at the trunk count.
 
-Unchecked: the scan shift simulation, the flat timing and the clock check
-with a top built on these views (top run 18 was in its ECO round's
-routing at landing), and the hand-off views.
+The scan shift simulation ran in the next session on the final netlist and
+chain file (``make scan-sim-part``, build/sims-12)::
+
+    SCAN PASS: 8 chains, 9447 flops, 1437 shift cycles, 240 s
+
+Unchecked: the flat timing and the clock check with a top built on these
+views (top run 18 was in its ECO round's routing at landing), and the
+hand-off views.

@@ -55,7 +55,7 @@ unless the row says otherwise.
 | power | reported | partition 44.0 mW at SS on the bench's workload (run 12), unit 225.8 mW (top run 17, with run 11's partition) | sign-off's power |
 | flat timing across the levels | setup and hold met | setup -4.5 ps at SS (one endpoint), hold -4.7 ps at FF in both modes (one endpoint): missed (-39.5 and -36.7 ps with partition run 8 and top run 15) | `make check-flat-timing`, partition run 11 with top run 17 |
 | rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 606 (partition run 12) and 394 (top run 17), after three attempts; listed cells unpadded: 0 (partition run 12) and 6 (top run 17): missed | `scripts/rule_report.py` on partition run 12 (without the top's M7 frames), `make check-rules` on top run 17 |
-| scan | every chain shifts | 8 chains of 1,180 or 1,181 flops (not run on partition run 12) | `make scan-sim-part`, partition run 11 |
+| scan | every chain shifts | 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes | `make scan-sim-part`, partition run 12 |
 | line and branch coverage | 90% | 100% of lines and branches | sign-off's coverage |
 | mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 at both levels | sign-off's mutants |
 
