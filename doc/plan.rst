@@ -384,7 +384,7 @@ partition. Each SIMD's pins lie on the south edge within its partition's span,
 directly south of the partition's own pins. The L2 pins are on the north edge over the cache.
 The reset, clock, scan and ring pins are on the west edge above the partition
 row. The north and south pins are on M5, and the west pins on M4 except
-``clk_core``, which is on M6.
+the two clock pins (``clk_core`` and ``clk_ring``), which are on M6.
 
 The cache's ten SRAMs form one row, 263.94 um wide, with their bottom edge at
 y = 155.52 um. The row starts at x = 103.032 um, which centres it on the die
