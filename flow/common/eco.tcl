@@ -116,8 +116,14 @@ skew_gated_groups slow BUFx2_ASAP7_75t_L 25 10 2
 skew_failing_registers slow BUFx2_ASAP7_75t_L 25 10 10 2 100
 
 # slew on the long scan enable nets grew past the limit once routed
-# (partition run 6: 46 SE pins at 0.383 ns against 0.32)
-repair_design
+# (partition run 6: 46 SE pins at 0.383 ns against 0.32). The nets that the
+# round buffers are estimated from placement and may take a margin
+# (ECO_SLEW_MARGIN, %) for their routing.
+if { [env_var_exists_and_non_empty ECO_SLEW_MARGIN] } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+} else {
+  repair_design
+}
 
 # The round repairs to small margins on extracted wires. At the placement
 # stages' margins (59 ps setup, 8 ps hold), top run 14's round resized 84
@@ -269,3 +275,4 @@ if { $violations > 0 } {
 
 eco_parasitics 5_2_eco_after
 eco_slacks "after"
+puts "eco after: [sta::max_slew_violation_count] slew violations"

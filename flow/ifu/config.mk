@@ -130,6 +130,12 @@ export ECO_MAX_NETS = 1500
 # an L2 return input).
 export ECO_SETUP_MARGIN ?= 20
 export ECO_HOLD_MARGIN ?= 8
+# The round's slew repair keeps 15% below the limit: top run 18's round
+# repaired to the limit on placement estimates, and sign-off read 5 pins
+# over at SS after it, up to 0.376 ns at the input of a buffer that the
+# round had placed and on 116 um nets from BUFx3 cells. On its final
+# database 143 pins were over 0.272 ns at SS.
+export ECO_SLEW_MARGIN ?= 15
 
 # clock trunk nets: their global routes below the trunk layers are lifted
 # before detailed routing, in the ECO round too
