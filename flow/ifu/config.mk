@@ -129,7 +129,10 @@ export ECO_MAX_NETS = 1500
 # and its own timing read 5.3 ps more hold than sign-off (-1.9 ps at FF on
 # an L2 return input).
 export ECO_SETUP_MARGIN ?= 20
-export ECO_HOLD_MARGIN ?= 8
+# Flat timing read 6 ps less hold than the views on the return buses into
+# the partitions (top run 18 with partition run 12: -3.3 ps at FF on 18
+# endpoints, where sign-off read +3.1 ps at worst), so the round leaves 12.
+export ECO_HOLD_MARGIN ?= 12
 # The round's slew repair keeps 15% below the limit: top run 18's round
 # repaired to the limit on placement estimates, and sign-off read 5 pins
 # over at SS after it, up to 0.376 ns at the input of a buffer that the
