@@ -724,11 +724,9 @@ is missing or empty. The partition's GDS, LEF and Liberty are copied after
 the same checksum test that the top's flow makes, because they are the views
 that the top was built and signed off on.
 
-``make handoff`` has not been run on the runs of record. The views of
-partition run 12 were written by ``make part-abstract``, and no view of the
-top was written from top run 17. Top run 17 rests on partition run 11's
-views, so a hand-off of partition run 12 needs a top built and signed off on
-the views of partition run 12.
+``make handoff`` and ``make check-handoff`` ran on partition run 12 and top
+run 18, which was built on partition run 12's views, and wrote all 22 views.
+Neither level is signed off, so these views are not a release.
 
 =========================  ======================================  ======================================
 view                       ``ifu_part/``                           ``ifu/``
@@ -746,9 +744,11 @@ loaded, because with several corners loaded the timing model takes the slow
 corner's clock-to-output for all of them, and from the SDC's ``view`` mode,
 which leaves the clock ports undriven. The kit has one set of extraction
 rules, so the three SPEF files of a level are one extraction. The top's
-Liberty views give a ``max_clock_tree_path`` below the ``min_clock_tree_path``
-at TT and FF (the arrival at a partition's clock pin without the partition's
-own tree); its setup, hold and clock-to-output arcs are not affected. The SRAMs
+Liberty views of top run 18 give a ``max_clock_tree_path`` below the
+``min_clock_tree_path`` at TT and FF (221.0 ps against 337.6 ps for
+``clk_core`` at TT), which appears to be the arrival at a partition's clock
+pin without the partition's own tree. Its setup, hold and clock-to-output
+arcs are not affected. The SRAMs
 are empty cells in the GDS, because the kit's SRAM models have no layout.
 
 The written shift-mode SDC holds ``scan_en`` at 1 by case analysis. OpenSTA
