@@ -34,3 +34,4 @@ part-12-core-margin,synthesis to GDS with the ECO round and sign-off (FAIL: hold
 part-12e-eco-port-hold,second ECO round on a copy of run 12 with port hold in the round (routing stopped for time at 477 violations; no sign-off),6.8,,-8.2,,477 router (stopped),,4fbfa26,2026-12-21
 part-12t-trunk-layers,global routing; trunk nets detailed-routed alone behind M2-M4 fences (trial of the trunk layer rule; full route stopped),,,,0,0 router (trunk nets alone),,8a1c77e,2026-12-21
 top-18-margins,synthesis to GDS with the ECO round (finished in the next session) on partition run 12's views and sign-off without drc (FAIL: levels; slew open on 5 pins; setup and hold met),8.6,0,3.1,0,0 router,3962,8a1c77e (sign-off from 17999b2),2026-12-21
+part-13-short-branch,synthesis to GDS with the ECO round and sign-off (SIGNOFF PASS; hold +4.4 ps at FF),6.1,0,4.4,0,0 router + 0 deck,6385,06cdbe8 (sign-off from c93a03c),2026-12-21

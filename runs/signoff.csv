@@ -22,15 +22,15 @@ ifu_part,bench_cycles,3379
 ifu_part,bench_ops_per_cycle,3.996
 ifu_part,bench_window_end_ns,3369.8
 ifu_part,bench_window_start_ns,1253
-ifu_part,cell_area_um2,6377.71
+ifu_part,cell_area_um2,6384.6
 ifu_part,core_area_um2,13653.4
 ifu_part,die_area_um2,14108.8
 ifu_part,excepted_endpoints,0
 ifu_part,exceptions,2
-ifu_part,hold_slack_ns,-0.008431
+ifu_part,hold_slack_ns,0.004438
 ifu_part,period_ns,1.176
-ifu_part,power_mw,43.9744
-ifu_part,setup_slack_ns,0.006804
+ifu_part,power_mw,43.9986
+ifu_part,setup_slack_ns,0.006104
 ifu_part,synth_cells,31272
 ifu_part,timed_endpoints,39336
-ifu_part,wire_length_um,280405
+ifu_part,wire_length_um,280350

@@ -5,7 +5,7 @@ Top run 18: ECO margins and useful-skew ceiling on partition run 12's views
 :commit: 8a1c77e (tree in build/src/top-18), in build/top-18, on the final
          views of partition run 12 (build/part-12)
 :sign-off: from 17999b2's constraints and configuration, all checks but drc
-           (build/signoff/ifu-18)
+           (build/signoff/ifu-18); drc from 3a725a7 (build/signoff/ifu-18-drc)
 :date: 2026-12-21
 
 The run repairs setup to 20 ps and hold to 8 ps in its ECO round (top run
@@ -52,7 +52,9 @@ Sign-off
 26 checks pass (clocks, gatesim, lvs, routing, ir, power, macros, bench,
 coverage, mutants among them). ``slack`` fails only because two pending
 rows no longer match a miss, ``electrical`` is open on slew and ``levels``
-fails because partition run 12 is not signed off. drc was not run.
+fails because partition run 12 is not signed off. drc passed in a sign-off
+run of its own from 3a725a7 (build/signoff/ifu-18-drc, six jobs, 3,840 s,
+240 of the die's 1,200 windows).
 
 ===========================  =========================  ==============================================
 item                         top run 17                 top run 18
@@ -106,5 +108,6 @@ return register is clocked at 303.1 ps and the partition's at 390.1 ps,
 and flat timing reads about 6 ps less hold there than sign-off does on the
 views. The round now repairs hold to 12 ps at the top.
 
-Unchecked here: drc, the hand-off views and the scan shift simulation of
-the top's chains.
+``make handoff check-handoff`` wrote all 22 views from partition run 12
+and this run (build/handoff-18). Unchecked here: the scan shift simulation
+of the top's chains.

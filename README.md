@@ -14,45 +14,46 @@ cache protocol, the design review table and the integration notes.
 
 The routed top (top run 18): the four partitions in blue, the cache's SRAM
 row in grey, the top's own cells in green, its clock trunk in red and its
-leaf nets in amber. The routed partition (run 12) is in
+leaf nets in amber. The routed partition (run 13) is in
 `runs/ifu_part-6_final.png`.
 
 The design is **not signed off**. Both levels are routed to GDS, and every
 sign-off miss stands in `signoff/pending` with its figure and cause. The
-partition of record is partition run 12 (28 checks pass; one timing miss
-stays open: -8.4 ps of hold at FF on 13 endpoints fed by `simd_op_ready`).
-The top of record is top run 18, built on partition run 12's final views
-(sign-off without drc: 26 checks pass, setup +8.6 ps and hold +3.1 ps met;
-open are five slew pins, and levels, which follows the partition's OPEN).
+partition of record, partition run 13, is signed off: `SIGNOFF PASS
+ifu_part` (29 checks pass). The top of record is top run 18, built on
+partition run 12's final views (26 checks pass, drc in a run of its own
+among them; setup +8.6 ps and hold +3.1 ps met; open are five slew pins,
+and levels, which followed partition run 12's OPEN). No top built on
+partition run 13's views had finished at landing (top run 19).
 
 ## Targets and results
 
 Timing figures are sign-off's, at SS (0.63 V, 100 C), TT and FF with 5% OCV
 (10% on the typical-only SRAM views), on extracted parasitics of the final
-layout. Partition figures are from partition run 12
-(`runs/part-12-core-margin.rst`, commit 8a1c77e, signed off from the same
-commit), top figures from top run 18 (`runs/top-18-margins.rst`,
+layout. Partition figures are from partition run 13
+(`runs/part-13-short-branch.rst`, commit 06cdbe8, signed off from
+c93a03c), top figures from top run 18 (`runs/top-18-margins.rst`,
 commit 8a1c77e on partition run 12's views, signed off from 17999b2
 without drc), unless the row says otherwise.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, partition | 850 MHz (1,176 ps) at SS | met at every corner: +14.9 ps for registers and +6.8 ps on the core reset's path to `simd_op_avail` at SS (run 11: -2.6 ps on that path) | partition run 12 |
-| hold, partition | met at every corner | met at SS and TT; -8.4 ps at FF on 13 endpoints fed by `simd_op_ready`: missed (run 11: -5.3 ps on two avail registers) | partition run 12 |
+| core clock, partition | 850 MHz (1,176 ps) at SS | met at every corner: +6.1 ps at SS on the core reset's path to `simd_op_avail` (run 12: +6.8 ps) | partition run 13 |
+| hold, partition | met at every corner | met at every corner: +4.4 ps at FF (run 12: -8.4 ps on 13 endpoints fed by `simd_op_ready`) | partition run 13 |
 | core clock, top | as above | met at every corner: +8.6 ps at SS (top run 17: -4.5 ps on a fill-line path into a data SRAM) | top run 18 |
 | hold, top | met at every corner | met at every corner: +3.1 ps at FF (top run 17: -1.9 ps on three L2 return inputs) | top run 18 |
 | throughput on cache hits | 4 ops per cycle (goal at least 3.96) | 3.996 | bench `+test=workload`, both levels |
 | fetched bytes per op | at most 8 for 4 ops per cycle | 4.77 in the workload mix | bench `+test=workload` |
-| wave slots | 12 to 16 | 12 | partition run 12 |
-| partition starting utilization | 48% | 47.9% (108.864 x 129.6 um, core margin in x 16 sites; run 11 read 48.3% with 24) | `make check-utilization`, partition run 12 |
+| wave slots | 12 to 16 | 12 | partition run 13 |
+| partition starting utilization | 48% | 47.9% (108.864 x 129.6 um, core margin in x 16 sites; run 11 read 48.3% with 24) | floorplan check at global placement, partition run 13 |
 | die outline | about 2:1, partitions in a row | 470.016 x 241.92 um (1.943:1) | `make check-floorplan-top` |
 | skew and insertion, core domain | 100 ps and 600 ps flat | 97.9 ps and 576.2 ps at SS with the late derate: met (106.2 ps and 602.4 ps with partition run 11 and top run 17) | `make check-clock`, partition run 12 with top run 18 |
-| routing, DRC, LVS | clean | partition run 12: router 0, deck 0, LVS passes; top run 18: router 0, LVS passes, deck not run (top run 15: passes) | sign-off |
-| static IR drop | 1% partition, 2% top | partition 0.97% (VDD): met; top 1.65% (worst net) at SS: met | sign-off's ir, partition run 12, top run 18 |
-| power | reported | partition 44.0 mW at SS on the bench's workload (run 12), unit 225.3 mW (top run 18) | sign-off's power |
+| routing, DRC, LVS | clean | partition run 13: router 0, deck 0, LVS passes; top run 18: router 0, deck passes (240 of 1,200 windows), LVS passes | sign-off |
+| static IR drop | 1% partition, 2% top | partition 0.97% (VDD): met; top 1.65% (worst net) at SS: met | sign-off's ir, partition run 13, top run 18 |
+| power | reported | partition 44.0 mW at SS on the bench's workload (run 13), unit 225.3 mW (top run 18, with run 12's partition) | sign-off's power |
 | flat timing across the levels | setup and hold met | setup -0.7 ps at SS (one endpoint), hold -3.3 ps at FF in both modes (18 return-bus endpoints): missed (-4.5 and -4.7 ps with partition run 11 and top run 17) | `make check-flat-timing`, partition run 12 with top run 18 |
-| rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 606 (partition run 12) and 531 (top run 18), after three attempts; listed cells unpadded: 0 at both levels: missed | `make check-rules`, partition run 12 with top run 18 |
-| scan | every chain shifts | 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes | `make scan-sim-part`, partition run 12 |
+| rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 635 (partition run 13; 606 in run 12) and 531 (top run 18), after three attempts; listed cells unpadded: 0 at both levels: missed | `make check-rules`, partition run 12 with top run 18; `scripts/rule_report.py` on partition run 13 |
+| scan | every chain shifts | 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes | `make scan-sim-part`, partition runs 12 and 13 |
 | line and branch coverage | 90% | 100% of lines and branches | sign-off's coverage |
 | mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 at both levels | sign-off's mutants |
 
@@ -105,11 +106,6 @@ reference model.
 Every sign-off miss stands in `signoff/pending` with its figure. The main
 ones, and what the next pass changes:
 
-- Partition hold at FF, -8.4 ps on 13 endpoints fed by `simd_op_ready`
-  (run 12): the input holds from 40 ps before the block's mean. Where a
-  register's data pin has too little setup slack for a delay cell, the
-  port-hold step now puts the delay on the gate input of its short path
-  nearest the register that has the room (partition run 13, in progress).
 - Top run 18: five slew pins at SS, up to 0.376 ns, on nets that the ECO
   round buffered or routed again after repairing slew to the limit on
   placement estimates; the round now keeps 15% below the limit at the top.
@@ -120,8 +116,8 @@ ones, and what the next pass changes:
   top's mean with the early derate) and hold -3.3 ps at FF on 18 return-bus
   endpoints, 6 ps worse than sign-off reads on the views; the top's round
   now repairs hold to 12 ps.
-- Clock trunk segments off their layers (rule report): 606 in partition
-  run 12 and 531 in top run 18, after three attempts (the third, trunk
+- Clock trunk segments off their layers (rule report): 635 in partition
+  run 13 (606 in run 12) and 531 in top run 18, after three attempts (the third, trunk
   nets routed alone behind fences, left 184 to 275 in trial 12t): the
   detailed router takes M4 between tree buffers that stand side by side.
   Wide trunk nets (`TRUNK_NDR_LAYERS`) left rect-only shapes on M5 in a
