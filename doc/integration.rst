@@ -9,13 +9,15 @@ register ring node. Ports and their behaviour are specified in the
 "Interface" document. Floorplan, clocking and budgets are derived in the
 "Instruction fetch and decode unit: plan" document, called the plan below.
 
-The block is not signed off. The partition of record is partition run 12
-(commit 8a1c77e, signed off from the same commit). The top of record is top
-run 17 (commit e9be37c, signed off from 9533d8a), which was built on the
-views of partition run 11. Every figure of top run 17, and every flat
-figure across the two levels, therefore rests on partition run 11 and not
-on partition run 12. No top built on partition run 12's views had finished when
-these notes were written.
+The block is not signed off. The partition of record is partition run 13
+(commit 06cdbe8, signed off from c93a03c), which passes sign-off. The top of
+record is top run 18 (commit 8a1c77e, signed off from 17999b2 without DRC,
+which passed in a run of its own from 3a725a7). Top run 18 was built on the
+views of partition run 12, not on those of partition run 13. Every figure
+of top run 18, every flat figure across the two levels and the hand-off
+views therefore rest on partition run 12 and not on the partition of
+record. No top built on partition run 13's views had finished when these
+notes were written.
 
 Each measured figure below names the run that gave it. A figure that no
 later run recorded keeps its older run and is marked as such. Each open miss
@@ -32,7 +34,7 @@ item                   value
 =====================  =====================================================
 outline                470.016 um by 241.92 um (1.943:1)
 partitions             ``u_part<n>``, 108.864 um by 129.6 um (the LEF of
-                       partition run 12), in R0 at x = 5.184 + 117.504n um
+                       partition run 13), in R0 at x = 5.184 + 117.504n um
                        and y = 6.912 um
 cache SRAM row         ten SRAMs along the north edge, bottom edge at
                        y = 155.52 um, from x = 103.032 um, 263.94 um wide
@@ -58,13 +60,14 @@ height of the die.
 =========================================  ================  ==============
 figure                                     value             run
 =========================================  ================  ==============
-M7 tracks over the die                     7,344             top run 14
-tracks reserved and taken out of the grid  1,836             top run 14
-tracks left to the block's routing         5,508             top run 14
+M7 tracks over the die                     7,344             top run 18
+tracks reserved and taken out of the grid  1,836             top run 18
+tracks left to the block's routing         5,508             top run 18
 =========================================  ================  ==============
 
-These counts were read on top run 14, and no later top run recorded them.
-They follow from the die width alone, as derived in the plan
+These counts were read from the routing grid of the final database of top
+run 18, which holds the M7 tracks as three patterns of 1,836 tracks at a
+0.256 um step. They follow from the die width alone, as derived in the plan
 (Manufacturability rules).
 
 The floorplan step removes the reserved tracks from the block's routing grid
@@ -76,9 +79,9 @@ to M8 through stacks and bridges on the middle free track of each group of
 four (``k mod 4 = 1``).
 
 The rule report (``make check-rules``) counts signal segments and vias on
-reserved tracks. It found none on top run 17. The partition routes nothing
-above M6 (sign-off's routing check of partition run 12), so it has no M7
-shape of its own.
+reserved tracks. It found none on top run 18 with partition run 12. The
+partition routes nothing above M6 (sign-off of partition run 13 measures no
+wire on M7), so it has no M7 shape of its own.
 
 Pins
 ----
@@ -133,8 +136,8 @@ those of SIMD 0 moved east by 117.504n um.
    * - pins, west to east
      - group start in the pin order, um
      - pitch, um
-     - pin centres in the partition, partition run 12, um
-     - SIMD 0 in the top, top run 14, um
+     - pin centres in the partition, partition run 13, um
+     - SIMD 0 in the top, top run 18, um
    * - ``simd<n>_redirect_valid``, ``redirect_wave[3]`` to ``[0]``,
        ``redirect_pc[47]`` to ``[0]``
      - 2.976
@@ -165,10 +168,10 @@ those of SIMD 0 moved east by 117.504n um.
      - 59.820 to 77.964
      - 65.004 to 83.148
 
-The top's positions were read on top run 14, and no later top run recorded
-them. The pin order has not changed since, and each of those pins lies
-exactly 5.184 um (the origin of ``u_part0``) east of its partition pin in
-the LEF of partition run 12.
+The top's positions were read from the LEF that the hand-off wrote from top
+run 18. Each of those pins lies 5.184 um (the origin of ``u_part0``) east of
+its partition pin. The LEF of partition run 13 is identical to that of
+partition run 12, on which top run 18 was built.
 
 The order must match the scheduler's. The pick, ``op_avail`` and
 ``op_ready`` pins must stay at the middle of the span, because the pick
@@ -191,20 +194,19 @@ SRAM row, in the order below from west to east.
      - run
    * - ``l2_ret_data[0]`` to ``[127]``
      - 103.452 to 207.084
-     - top run 14
+     - top run 18
    * - ``l2_ret_valid``, ``l2_ret_ready``, ``l2_live``, ``l2_req_valid``,
        ``l2_req_ready``
      - 207.900 to 211.164
-     - top run 14
+     - top run 18
    * - ``l2_req_addr[0]`` to ``[47]``
      - 211.980 to 250.332
-     - top run 14
+     - top run 18
    * - ``l2_ret_data[128]`` to ``[255]``
      - 251.148 to 354.780
-     - top run 14
+     - top run 18
 
-The pitch was 0.816 um in top run 14. No later top run recorded the L2 or
-west pin positions, and the script that places them has not changed since.
+The pitch is 0.816 um.
 
 West pins
 ~~~~~~~~~
@@ -220,39 +222,39 @@ West pins
    * - ``rst_core_n``, ``rst_ring_n``
      - M4
      - 138.252, 138.636
-     - top run 14
+     - top run 18
    * - ``clk_ring``
      - M6
      - 140.112
-     - top run 14
+     - top run 18
    * - ``clk_core``
      - M6
      - 145.488
-     - top run 14
+     - top run 18
    * - ``scan_en``
      - M4
      - 148.044
-     - top run 14
+     - top run 18
    * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to
        ``scan_out[35]``, 0.288 um apart
      - M4
      - 148.332 to 168.780
-     - top run 14
+     - top run 18
    * - ``ring_in_valid``, ``ring_in_data[0]`` to ``[47]``
      - M4
      - 172.044 to 185.868
-     - top run 14
+     - top run 18
    * - ``ring_out_valid``, ``ring_out_data[0]`` to ``[47]``
      - M4
      - 186.156 to 199.980
-     - top run 14
+     - top run 18
 
 ``clk_core`` lies at the middle of the band that carries its trunk, and
 ``clk_ring`` one partition strap pitch (5.376 um) lower, in the same gap
 between the partitions' M6 strap pairs.
 
 The partition's signal pins are on M5 on its north and south edges (382 and
-220 pins in the LEF of partition run 12), with ``clk_core`` on M6 at the
+220 pins in the LEF of partition run 13), with ``clk_core`` on M6 at the
 middle of the north edge (x = 54.444 um) and ``rst_core_n`` on the south edge
 beside ``op_ready`` (x = 59.244 um). The chip sees them only through the top.
 
@@ -282,8 +284,9 @@ The port budgets count from the mean clock arrival at the block's
 registers. The chip's tree must therefore reach the block's ``clk_core`` pin
 earlier than the SIMD schedulers' and L2's registers by the block's mean
 latency, and the same holds for ``clk_ring`` and the ring's neighbours.
-No Liberty view of the top has been written from top run 17, so the figures
-below stand in for it. They are counted from the top's clock pins.
+The top's Liberty views of top run 18 give no usable clock-tree path at TT
+and FF (see Hand-off), so the mean arrivals below stand in for them. They
+are counted from the top's clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -294,53 +297,56 @@ below stand in for it. They are counted from the top's clock pins.
      - TT
      - FF
      - run
+   * - ``clk_core``, sign-off
+     - 496.8 ps
+     - 394.7 ps
+     - 337.3 ps
+     - top run 18
+   * - ``clk_ring``, sign-off
+     - 219.5 ps
+     - 166.8 ps
+     - 138.1 ps
+     - top run 18
    * - ``clk_core``, after routing (the flow's extraction)
      - 504.0 ps
      - not recorded
      - 348.7 ps
-     - top run 17
-   * - ``clk_core``, sign-off
-     - 522.0 ps
-     - 414.3 ps
-     - 353.7 ps
-     - top run 14, not recorded for a later top
-   * - ``clk_ring``, sign-off
-     - 220.5 ps
-     - 166.9 ps
-     - 137.9 ps
-     - top run 14, not recorded for a later top
+     - top run 17, not recorded for a later top
 
-The arms of top run 17 reach the four partition pins at 303.4 to 307.6 ps
-at SS and 233.1 to 236.0 ps at FF, within 4.2 ps of one another. The top
-balances its own sinks to the partition pin's arrival plus the insertion of
-the partition's slow view, which the flow takes as the midpoint of the
-view's rising ``min_clock_tree_path`` and ``max_clock_tree_path`` on
-``clk_core``. Top run 17 read 227.3 ps from the view of partition run 11.
-The views of partition run 12 give the figures below, and the midpoint at
-SS is 239.3 ps.
+Sign-off of top run 18 puts the skew of the top's tree at 91.8 ps and its
+clock slew at 55.8 ps (limit 60 ps), both at SS. The arms reach the four
+partition pins at 303.4 to 307.6 ps at SS and 233.1 to 236.0 ps at FF,
+within 4.2 ps of one another, in top run 17, the last top to record them.
+The top balances its own sinks to the partition pin's arrival plus the
+insertion of the partition's slow view, which the flow takes as the
+midpoint of the view's rising ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk_core``. Top run 18 read 239.3 ps from the
+view of partition run 12. The views of partition run 13 give the figures
+below, and the midpoint at SS is 239.9 ps.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - ``clk_core`` of ``ifu_part``, partition run 12
+   * - ``clk_core`` of ``ifu_part``, partition run 13
      - SS
      - TT
      - FF
    * - ``min_clock_tree_path``, rising, in the Liberty view
-     - 210.1 ps
-     - 169.3 ps
-     - 146.1 ps
+     - 210.0 ps
+     - 168.6 ps
+     - 145.5 ps
    * - ``max_clock_tree_path``, rising, in the Liberty view
-     - 268.4 ps
-     - 214.7 ps
-     - 188.0 ps
+     - 269.8 ps
+     - 216.0 ps
+     - 188.9 ps
    * - mean arrival at the registers, sign-off
-     - 279.0 ps
-     - 215.2 ps
-     - 183.0 ps
+     - 276.5 ps
+     - 213.7 ps
+     - 182.1 ps
 
-Sign-off of partition run 12 puts the skew of its tree at 43.5 ps at SS.
+Sign-off of partition run 13 puts the skew of its tree at 45.0 ps and its
+clock slew at 28.0 ps, both at SS.
 
 ``make check-clock`` measures the ``clk_core`` arrival flat, with the
 partitions' netlists in the top and the extracted parasitics of both levels,
@@ -353,23 +359,22 @@ at SS with the 5% late derate.
    * - flat figure at SS
      - value
      - run
-   * - earliest sink (``simd_live_q[2]``, a SIMD live register)
-     - 496.2 ps
-     - partition run 11, top run 17
-   * - latest sink, the insertion delay (``u_icache.stage_tag_q[0]``, a
-       register of the cache's tag stage), limit 600 ps
-     - 602.4 ps
-     - partition run 11, top run 17
+   * - earliest sink (``u_icache.g_fill[0].beat_q[145]``, a fill beat
+       register of the cache)
+     - 478.3 ps
+     - partition run 12, top run 18
+   * - latest sink, the insertion delay (``u_icache.g_return[1].data_q[213]``,
+       a return bus register), limit 600 ps
+     - 576.2 ps
+     - partition run 12, top run 18
    * - skew over every core register and SRAM clock pin, limit 100 ps
-     - 106.2 ps
-     - partition run 11, top run 17
+     - 97.9 ps
+     - partition run 12, top run 18
 
-The insertion delay and the skew miss their limits. The latest sink is now
-one of the top's own registers, not a partition register. Sign-off holds the
-registers on port paths within 58.8 ps of their mean arrival. In partition
-run 12 they lie within 20.5 ps at SS. The top's clock check passed in top run
-17 without a recorded figure, and the last recorded one is 42.3 ps at SS
-(top run 14).
+The insertion delay and the skew meet their limits, and both extreme sinks
+are the top's own registers. Sign-off holds the registers on port paths
+within 58.8 ps of their mean arrival. They lie within 20.8 ps in partition
+run 13 and within 50.9 ps in top run 18, both at SS.
 
 Resets
 ------
@@ -496,15 +501,15 @@ The block has 36 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
    * - ``[8n+7:8n]``
      - ``u_part<n>``, ``clk_core``
      - 1,181 (seven chains) and 1,180 (one)
-     - partition run 12
+     - partition run 13
    * - ``[34:32]``
      - top, ``clk_core``
      - 1,452, 1,453 and 1,453
-     - top run 14, not recorded for a later top
+     - top run 18
    * - ``[35]``
      - top ring node, ``clk_ring``
      - 308
-     - top run 14, not recorded for a later top
+     - top run 18
 
 In scan shift both clocks run at 10 ns with ``scan_en`` high, and the scan
 ports have a quarter of the period of their chain's clock as budget. The
@@ -521,18 +526,18 @@ inversion.
 gates are open in shift. Inside each partition it is distributed by a buffer
 tree with its root at the pin, built so that each enable pin sees under
 150 ps of slew at SS with placement parasitics. After routing, the worst
-slew of partition run 12 at SS is at such an enable pin, 303.6 ps against
-the 320 ps limit. Sign-off holds ``scan_en`` at 0 in functional mode
-and at 1 in shift, so no path from ``scan_en`` is timed in either mode. The
-chip must change ``scan_en`` only while the clocks run at the shift period or
-are stopped.
+slew of partition run 13 at SS is at such an enable pin (the SE pin of a
+line clock gate), 291.7 ps against the 320 ps limit. Sign-off holds
+``scan_en`` at 0 in functional mode and at 1 in shift, so no path from
+``scan_en`` is timed in either mode. The chip must change ``scan_en`` only
+while the clocks run at the shift period or are stopped.
 
 The shift simulation through every chain of the partition
 (``make scan-sim-part``) passed on the final netlist and chain file of
-partition run 12, with 8 chains and 9,447 flops in 1,437 shift cycles, and
-found each chain non-inverting. No shift simulation of the top's chains is
-recorded. Sign-off found no port that meets logic without a buffer in
-partition run 12, and the check is not among the open misses of top run 17.
+partition run 13, with 8 chains and 9,447 flops in 1,437 shift cycles. No
+shift simulation of the top's chains has been run on top run 18. Sign-off
+found no port that meets logic without a buffer in partition run 13, and
+the check is not among the open misses of top run 18.
 
 Power
 -----
@@ -552,13 +557,13 @@ The block has one supply net (``VDD``) and one ground net (``VSS``).
      - 56 straps for each net, 2.0 um wide, over the whole height, VDD
        centred at x = 4.166 + 8.334i um and VSS at x = 8.333 + 8.334i um
        (i = 0 to 55)
-     - top run 14, not recorded for a later top
+     - top run 18
    * - ``ifu_part``
      - M6
      - 24 straps for each net, 0.288 um wide, x = 0.864 to 108.0 um,
        5.376 um apart, the first VSS strap centred at y = 1.744 um and each
        VDD strap 0.384 um above its VSS strap
-     - partition run 12
+     - partition run 13
 
 Sign-off takes the chip's bumps as the sources, each rail's bumps 50 um
 apart on M9. VDD bumps are at (12.5 + 50i, 25 + 50j) um and VSS bumps at
@@ -593,25 +598,25 @@ SS.
      - 6.3 mV
      - VDD, 0.97% (6.1 mV)
      - VSS, 0.64% (4.1 mV)
-     - partition run 12
+     - partition run 13
    * - ``ifu``
      - 2%
      - 12.6 mV
-     - 1.65%
-     - not recorded
-     - top run 17
+     - VSS, 1.65% (10.4 mV)
+     - VDD, 1.36% (8.6 mV)
+     - top run 18
 
 Both levels meet their shares. The partition's worst VDD point is a hold
 buffer near its north-east corner. Its analysis feeds the 24 M6 pin straps
-of each net as ideal supplies. The top's analysis of top run 17 ran with
-the views of partition run 11.
+of each net as ideal supplies. The top's analysis of top run 18 ran with
+the views of partition run 12.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off computes power at SS from the activity of the bench's workload run
 (``+test=workload``), in which all four partitions pick on cache hits. In
-partition run 12 the activity is counted from 1,253 to 3,369.8 ns of the run
+partition run 13 the activity is counted from 1,253 to 3,369.8 ns of the run
 (2,116.8 ns).
 
 .. list-table::
@@ -625,15 +630,15 @@ partition run 12 the activity is counted from 1,253 to 3,369.8 ns of the run
    * - one partition
      - 44.0 mW
      - SS
-     - partition run 12
+     - partition run 13
    * - the unit, four partitions and the top
-     - 225.8 mW
+     - 225.3 mW
      - SS
-     - top run 17, with partition run 11's views
+     - top run 18, with partition run 12's views
    * - throughput of the workload
      - 3.996 ops per cycle at 4.774 fetched bytes per op
      - RTL simulation
-     - sign-off of partition run 12
+     - sign-off of partition run 13
 
 The SRAMs' power is only what their Liberty views and the macro figures of
 the plan (Static IR drop) state, and the activity comes from a simulation
@@ -662,12 +667,12 @@ lookup and the cache's fill write.
 
 The partition's views (``ifu_part_slow.lib``, ``ifu_part_typ.lib``,
 ``ifu_part_fast.lib``) are timing models that ``make part-abstract`` wrote
-from the final database of partition run 12 and its SPEF, with propagated
+from the final database of partition run 13 and its SPEF, with propagated
 clocks and an undriven ``clk_core``, one corner in each session. They rest on
-the SRAM views above. Top run 17 was built on the views of partition run 11.
-The top has no LEF or Liberty view from top run 17, so the chip times the
-block flat from the netlists and SPEF of both levels, as
-``make check-flat-timing`` does.
+the SRAM views above. Top run 18 was built on the views of partition run 12.
+The top's own LEF and Liberty views were written from top run 18 (see
+Hand-off). The paths between the levels are also timed flat, from the
+netlists and SPEF of both levels, by ``make check-flat-timing``.
 
 Sign-off of each level, functional mode (an estimate wherever the path
 passes an SRAM):
@@ -677,26 +682,25 @@ passes an SRAM):
    :widths: 20 40 40
 
    * - check
-     - ``ifu_part``, partition run 12
-     - ``ifu``, top run 17 on partition run 11's views
+     - ``ifu_part``, partition run 13
+     - ``ifu``, top run 18 on partition run 12's views
    * - setup at SS
-     - +14.9 ps for registers, +6.8 ps for outputs (``rst_core_n`` to
-       ``simd_op_avail``)
-     - -4.5 ps on one endpoint (``u_icache.fill_line_q[1]`` into a data
-       SRAM's ``ce_in``)
+     - +6.1 ps for outputs (``rst_core_n`` to ``simd_op_avail``), registers
+       not recorded (+14.9 ps in partition run 12)
+     - +8.6 ps (the refill arbiter's ``held_valid[2]`` into a data SRAM)
    * - hold at SS and TT
-     - +27.2 ps and +6.8 ps
-     - met, +10.0 ps at TT
+     - +28.4 ps and +13.5 ps
+     - +26.2 ps and +14.2 ps
    * - hold at FF
-     - -8.4 ps on 13 endpoints, ``simd_op_ready`` into the op queue
-     - -1.9 ps on three endpoints, ``l2_ret_data`` into the fill buffer
+     - +4.4 ps (``simd_op_ready`` into the op queue)
+     - +3.1 ps (``simd1_op_ready`` into ``u_part1``)
    * - slew at SS
-     - met, worst 303.6 ps against 320 ps
-     - one pin at 324.5 ps
+     - met, worst 291.7 ps against 320 ps
+     - five pins over the limit, worst 376.3 ps
 
-In shift mode partition run 12 meets setup and hold at every corner (hold
-+4.8 ps at FF), and top run 17 has the same hold miss at FF as in
-functional mode.
+In shift mode partition run 13 meets setup and hold at every corner (hold
++5.1 ps at FF). Top run 18 meets them as well (hold +3.1 ps at FF), and
+has the same five slew misses as in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -705,15 +709,22 @@ functional mode.
    * - flat timing
      - worst slack
      - run
-   * - setup at SS, functional mode (one endpoint, the top's fill-line path
-       into a data SRAM)
-     - -4.5 ps
-     - partition run 11, top run 17
-   * - hold at FF, functional and shift modes (one endpoint)
-     - -4.7 ps
-     - partition run 11, top run 17
+   * - setup at SS, functional mode (one endpoint, ``simd3_op_ready`` into
+       an op queue register of ``u_part3``)
+     - -0.7 ps
+     - partition run 12, top run 18
+   * - setup at SS, shift mode
+     - +3,183.1 ps
+     - partition run 12, top run 18
+   * - hold at FF, functional and shift modes (18 endpoints, the return bus
+       into the fetch buffer of ``u_part0``)
+     - -3.3 ps
+     - partition run 12, top run 18
 
-Flat setup in shift mode is not recorded for this pair.
+The top's SIMD budget times the setup miss from the top's mean arrival
+(534.0 ps flat), while the op queue register is clocked at 454.6 ps with the
+early derate. At the hold endpoints flat timing reads about 6 ps less slack
+than sign-off does on the views.
 
 Hand-off
 --------
@@ -726,7 +737,9 @@ that the top was built and signed off on.
 
 ``make handoff`` and ``make check-handoff`` ran on partition run 12 and top
 run 18, which was built on partition run 12's views, and wrote all 22 views.
-Neither level is signed off, so these views are not a release.
+The partition's views in the hand-off are therefore those of partition run
+12, not those of the partition of record. Neither run of that pair is signed
+off, so these views are not a release.
 
 =========================  ======================================  ======================================
 view                       ``ifu_part/``                           ``ifu/``
@@ -767,16 +780,18 @@ Known limitations
 - The outline is 1.943:1 rather than 2:1. The partition height, the band and
   the SRAM row fix the height, and the partition is narrower than the
   planned 112.32 um.
-- Partition run 12 misses hold at FF by 8.4 ps on 13 endpoints fed by
-  ``simd_op_ready``. Top run 17 misses setup at SS by 4.5 ps and hold at FF
-  by 1.9 ps, each on a single path, and has one pin over the slew limit. A
-  second ECO round was tried on each database and stopped, so neither
-  carries its repairs.
-- Measured flat, the core clock misses its limits with 106.2 ps of skew and
-  602.4 ps of insertion delay (partition run 11, top run 17).
+- Top run 18 has five pins over the slew limit at SS in both modes (worst
+  376.3 ps), on nets that its ECO round buffered or routed again. Its
+  sign-off also fails the level check, because partition run 12 under it is
+  not signed off.
+- Measured flat with partition run 12, top run 18 misses setup at SS by
+  0.7 ps on one endpoint and hold at FF by 3.3 ps on 18 endpoints. Neither
+  the flat timing nor the flat clock check has been run with partition
+  run 13.
 - The rule report finds clock trunk segments off their layers beyond the
-  1.0 um pin-access reach, 606 in partition run 12 and 394 in top run 17.
-  The detailed router takes M4 between tree buffers that stand side by
-  side. Top run 17 also has six listed cells without their padding, and
-  partition run 12 has none.
-- The DRC of top run 17 had no verdict when these notes were written.
+  1.0 um pin-access reach, 635 in partition run 13 and 531 in top run 18,
+  after three attempts. The detailed router takes M4 between tree buffers
+  that stand side by side. No listed cell lacks its padding in either run.
+- Sign-off's DRC deck runs on a sample of windows. It passed on 36 of the
+  partition's 143 windows in partition run 13 and on 240 of the die's 1,200
+  windows in top run 18, in a sign-off run of its own.
