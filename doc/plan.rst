@@ -345,15 +345,15 @@ routed partition were over the 320 ps limit (partition run 6).
 ==============  ==================  ========================================  =====================
 level           chains              ports                                     flops a chain
 ==============  ==================  ========================================  =====================
-``ifu_part``    8, ``clk_core``     ``scan_in[7:0]``, ``scan_out[7:0]``       1,148 (partition run 4)
-``ifu``         3, ``clk_core``     ``scan_in[34:32]``, ``scan_out[34:32]``   4,078 in all (top run 3)
-``ifu``         1, ``clk_ring``     ``scan_in[35]``, ``scan_out[35]``         311 (top run 3)
+``ifu_part``    8, ``clk_core``     ``scan_in[7:0]``, ``scan_out[7:0]``       1,180 or 1,181 (partition run 13)
+``ifu``         3, ``clk_core``     ``scan_in[34:32]``, ``scan_out[34:32]``   1,452 to 1,453 (top run 18)
+``ifu``         1, ``clk_ring``     ``scan_in[35]``, ``scan_out[35]``         308 (top run 18)
 ==============  ==================  ========================================  =====================
 
 Partition ``u_part<n>`` takes ``scan_in[8n+7:8n]`` and drives
 ``scan_out[8n+7:8n]``, which gives 36 chains for the unit. In shift mode both
-clocks run at 10 ns, so the longest chain (about 1,360 flops) loads in about
-13.6 us.
+clocks run at 10 ns, so the longest chain (1,453 flops in top run 18) loads in
+about 14.5 us.
 
 Floorplan
 ---------
@@ -1021,7 +1021,9 @@ insertion limit                                          600 ps
 Measured flat on the routed databases with the derate (partition run 8, top
 run 14), the latest sink arrived at 604.4 ps against the budget's 576 ps and
 the limit's 600, and the sinks spread over 123.7 ps, the cache's data SRAM
-clocks being the earliest at 480.7 ps. The partition's part (its view's
+clocks being the earliest at 480.7 ps. With partition run 12 and top run 18
+the latest sink (a return register of the cache) arrived at 576.2 ps and the
+sinks spread over 97.9 ps, both within their limits. The partition's part (its view's
 insertion 258 ps, its registers 526 to 604 ps flat) is within budget; the
 growth from placement to extracted routing was larger than allowed.
 
