@@ -106,6 +106,11 @@ reference model.
 Every sign-off miss stands in `signoff/pending` with its figure. The main
 ones, and what the next pass changes:
 
+- The top has not been built and signed off on the signed-off partition
+  (run 13). Top run 19, on run 13's views with the ECO round's slew margin
+  and 12 ps hold margin, was in detailed routing at landing. Until a top
+  on run 13's views passes, the top's `levels` check and the pair's flat
+  checks rest on partition run 12.
 - Top run 18: five slew pins at SS, up to 0.376 ns, on nets that the ECO
   round buffered or routed again after repairing slew to the limit on
   placement estimates; the round now keeps 15% below the limit at the top.
@@ -117,14 +122,17 @@ ones, and what the next pass changes:
   endpoints, 6 ps worse than sign-off reads on the views; the top's round
   now repairs hold to 12 ps.
 - Clock trunk segments off their layers (rule report): 635 in partition
-  run 13 (606 in run 12) and 531 in top run 18, after three attempts (the third, trunk
-  nets routed alone behind fences, left 184 to 275 in trial 12t): the
+  run 13 (606 in run 12) and 531 in top run 18, after three attempts (the
+  third, trunk nets routed alone behind fences, left 184 to 275 in trial
+  12t): the
   detailed router takes M4 between tree buffers that stand side by side.
   Wide trunk nets (`TRUNK_NDR_LAYERS`) left rect-only shapes on M5 in a
   trial and are off until a trial on M6 and M7 routes clean.
 - Two classes of control-logic mutant survive; the plan explains why
   neither can be seen at a port.
 - SRAM timing rests on the kit's typical-only views, derated 10%.
+- Hand-off: `make handoff check-handoff` wrote all 22 views from partition
+  run 12 and top run 18; they are not a release, and `v1.0` is not tagged.
 - `make signoff` has not run from a clean checkout in one pass; each run
   was built stage by stage from a copy of the tree named in its record.
   A change to an SDC restarts ORFS from synthesis (`clock_period.txt`
