@@ -171,18 +171,30 @@ set ::macro_clock_driver BUFx6f_ASAP7_75t_L
 
 # Each group or macro clock pin whose latency at the slow corner lies more
 # than the tolerance below the target gets a chain of delay buffers. The
-# target is the latest group mean unless one is given.
+# target is the latest mean of the hardened blocks where the level has any
+# (top run 19 took a return group's 484.1 ps, which read 413.3 ps once the
+# others had their chains, against the partitions' 449.2 ps), else the
+# latest group mean, unless one is given. It is kept in
+# ::clock_balance_target for a later round.
 proc balance_clock_groups { scene buffer_cell stage_ps tolerance_ps { target "" } } {
   set groups [clock_group_latency $scene]
   report_clock_groups $groups "before balancing"
 
   if { $target eq "" } {
     set target -1e9
+    set blocks -1e9
     dict for {key value} $groups {
       lassign $value count sum
       set target [expr { max($target, $sum / $count) }]
+      if { [string match "* (blocks)" $key] } {
+        set blocks [expr { max($blocks, $sum / $count) }]
+      }
+    }
+    if { $blocks > -1e9 } {
+      set target $blocks
     }
   }
+  set ::clock_balance_target $target
 
   set inserted 0
   dict for {key value} $groups {

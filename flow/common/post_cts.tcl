@@ -13,6 +13,17 @@ proc finish_clock_tree { sdc } {
     pad_listed_cells
     detailed_placement
     estimate_parasitics -placement
+    # groups whose latency changed once the chains were placed are
+    # balanced again to the same target (CLOCK_BALANCE_ROUNDS)
+    set rounds [expr { [env_var_exists_and_non_empty CLOCK_BALANCE_ROUNDS] ? $::env(CLOCK_BALANCE_ROUNDS) : 1 }]
+    for { set round 1 } { $round < $rounds } { incr round } {
+      if { [balance_clock_groups slow BUFx2_ASAP7_75t_L 20 10 $::clock_balance_target] == 0 } {
+        break
+      }
+      pad_listed_cells
+      detailed_placement
+      estimate_parasitics -placement
+    }
     report_clock_groups [clock_group_latency slow] "after balancing, slow"
     report_clock_groups [clock_group_latency fast] "after balancing, fast"
   }

@@ -90,6 +90,9 @@ export TNS_END_PERCENT = 100
 # clock tree: the top's groups are balanced to the partitions' registers,
 # and timing is repaired after that in POST_CTS_TCL
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+# a second balancing round for groups that read early once the first
+# round's chains are placed
+export CLOCK_BALANCE_ROUNDS = 2
 # The top's sinks are sparse over a wide die: small leaf clusters and
 # buffers every 80 um keep its leaf nets short. The tree builder takes the
 # partitions' insertion from their views and delays the top's own tree to
