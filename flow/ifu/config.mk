@@ -134,8 +134,10 @@ export ECO_MAX_NETS = 1500
 export ECO_SETUP_MARGIN ?= 20
 # Flat timing read 6 ps less hold than the views on the return buses into
 # the partitions (top run 18 with partition run 12: -3.3 ps at FF on 18
-# endpoints, where sign-off read +3.1 ps at worst), so the round leaves 12.
-export ECO_HOLD_MARGIN ?= 12
+# endpoints, where sign-off read +3.1 ps at worst), but a round at 12 ps
+# added 267 hold buffers and changed 3,137 nets, over the round's limit
+# (top run 19), so the round stays at 8.
+export ECO_HOLD_MARGIN ?= 8
 # The round's slew repair keeps 15% below the limit: top run 18's round
 # repaired to the limit on placement estimates, and sign-off read 5 pins
 # over at SS after it, up to 0.376 ns at the input of a buffer that the
