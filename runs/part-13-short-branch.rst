@@ -85,4 +85,5 @@ The rule report on the final database, without the top's frames::
 
 The trunk count stays pending after its three attempts (run 12: 606).
 Flat timing and the flat clock check need the top built on these views
-(top run 19, running at the time of this record).
+(top run 19 stopped at its ECO round's net limit; top run 20 was in
+placement at landing).

@@ -35,3 +35,6 @@ part-12e-eco-port-hold,second ECO round on a copy of run 12 with port hold in th
 part-12t-trunk-layers,global routing; trunk nets detailed-routed alone behind M2-M4 fences (trial of the trunk layer rule; full route stopped),,,,0,0 router (trunk nets alone),,8a1c77e,2026-12-21
 top-18-margins,synthesis to GDS with the ECO round (finished in the next session) on partition run 12's views and sign-off without drc (FAIL: levels; slew open on 5 pins; setup and hold met),8.6,0,3.1,0,0 router,3962,8a1c77e (sign-off from 17999b2),2026-12-21
 part-13-short-branch,synthesis to GDS with the ECO round and sign-off (SIGNOFF PASS; hold +4.4 ps at FF),6.1,0,4.4,0,0 router + 0 deck,6385,06cdbe8 (sign-off from c93a03c),2026-12-21
+top-19-eco-limit,synthesis to detailed routing (0 violations) on partition run 13's views; ECO round stopped at its net limit (3137 nets; FLW-0975); no sign-off,-35.6,,-19.6,0,0 router before the ECO round,,651b293,2026-12-21
+top-19t-clock-balance,clock tree stage again from top run 19's placement with the balancing target at the partitions' latency and a second round (slow skew 56.8 ps after balancing; stopped after the balancing),,,,,,,8d851c1,2026-12-21
+top-20-balance,synthesis onward on partition run 13's views with the new balancing (in placement at landing),,,,,,,8d851c1,2026-12-21

@@ -106,7 +106,8 @@ queue's registers are clocked at 454.6 ps with the early derate. The hold
 misses are the return buses into ``u_part0``'s fetch buffer: at FF the top's
 return register is clocked at 303.1 ps and the partition's at 390.1 ps,
 and flat timing reads about 6 ps less hold there than sign-off does on the
-views. The round now repairs hold to 12 ps at the top.
+views. A round at 12 ps of hold margin changed too many nets in top run
+19, so the margin stays at 8 ps.
 
 ``make handoff check-handoff`` wrote all 22 views from partition run 12
 and this run (build/handoff-18). Unchecked here: the scan shift simulation

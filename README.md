@@ -24,7 +24,8 @@ ifu_part` (29 checks pass). The top of record is top run 18, built on
 partition run 12's final views (26 checks pass, drc in a run of its own
 among them; setup +8.6 ps and hold +3.1 ps met; open are five slew pins,
 and levels, which followed partition run 12's OPEN). No top built on
-partition run 13's views had finished at landing (top run 19).
+partition run 13's views has finished (top run 19 stopped at its ECO
+round's net limit; top run 20 was in placement at landing).
 
 ## Targets and results
 
@@ -107,10 +108,15 @@ Every sign-off miss stands in `signoff/pending` with its figure. The main
 ones, and what the next pass changes:
 
 - The top has not been built and signed off on the signed-off partition
-  (run 13). Top run 19, on run 13's views with the ECO round's slew margin
-  and 12 ps hold margin, was in detailed routing at landing. Until a top
-  on run 13's views passes, the top's `levels` check and the pair's flat
-  checks rest on partition run 12.
+  (run 13). Top run 19 on its views routed to 0 violations, but its ECO
+  round changed 3,137 nets, over its limit of 1,500, with a hold margin of
+  12 ps (now 8 again), and its clock balancing had taken a 35 ps later
+  target than the partitions' (`runs/top-19-eco-limit.rst`). Top run 20,
+  with the balancing target at the partitions' latency and a second
+  balancing round (slow skew 56.8 ps after balancing in trial 19t, 82.3 ps
+  in run 19), was in placement at landing. Until a top on run 13's views
+  passes, the top's `levels` check and the pair's flat checks rest on
+  partition run 12.
 - Top run 18: five slew pins at SS, up to 0.376 ns, on nets that the ECO
   round buffered or routed again after repairing slew to the limit on
   placement estimates; the round now keeps 15% below the limit at the top.
@@ -119,8 +125,8 @@ ones, and what the next pass changes:
 - Flat timing with partition run 12 and top run 18: setup -0.7 ps at SS
   (`simd3_op_ready` into an op queue register, clocked 79 ps before the
   top's mean with the early derate) and hold -3.3 ps at FF on 18 return-bus
-  endpoints, 6 ps worse than sign-off reads on the views; the top's round
-  now repairs hold to 12 ps.
+  endpoints, 6 ps worse than sign-off reads on the views. A 12 ps hold
+  margin in the top's ECO round changed too many nets (top run 19).
 - Clock trunk segments off their layers (rule report): 635 in partition
   run 13 (606 in run 12) and 531 in top run 18, after three attempts (the
   third, trunk nets routed alone behind fences, left 184 to 275 in trial
