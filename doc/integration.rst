@@ -534,8 +534,10 @@ while the clocks run at the shift period or are stopped.
 
 The shift simulation through every chain of the partition
 (``make scan-sim-part``) passed on the final netlist and chain file of
-partition run 13, with 8 chains and 9,447 flops in 1,437 shift cycles. No
-shift simulation of the top's chains has been run on top run 18. Sign-off
+partition run 13, with 8 chains and 9,447 flops in 1,437 shift cycles. The
+unit's simulation (``make scan-sim-top``) passed on top run 18 with
+partition run 12, with 36 chains and 42,454 flops in 1,709 shift cycles.
+Sign-off
 found no port that meets logic without a buffer in partition run 13, and
 the check is not among the open misses of top run 18.
 

@@ -110,5 +110,9 @@ views. A round at 12 ps of hold margin changed too many nets in top run
 19, so the margin stays at 8 ps.
 
 ``make handoff check-handoff`` wrote all 22 views from partition run 12
-and this run (build/handoff-18). Unchecked here: the scan shift simulation
-of the top's chains.
+and this run (build/handoff-18). The scan shift simulation of every chain
+of the unit passes on this run's netlist with partition run 12's
+(``make scan-sim-top``, build/sims-18)::
+
+    chain 35: 308 flops listed, non-inverting, 0 output errors, 0 flop errors: pass
+    SCAN PASS: 36 chains, 42454 flops, 1709 shift cycles, 357 s

@@ -50,7 +50,9 @@ skew                         82.3 ps            56.8 ps
 
 The trial was stopped after the balancing. The two fill-beat groups' own
 spread (about 38 ps each) is most of the remaining skew. Top run 20 starts
-from 8d851c1 with the change and was in placement at landing. Its make
+from 8d851c1 with the change; its tree stage gave the trial's figures
+(target 449.2 ps, 129 and 10 delay buffers, slow skew 56.8 ps), and it was
+past the tree at landing. Its make
 still carries the 12 ps hold margin, which c521321 takes back, so its ECO
 round must run from the newer configuration. The ECO
 round's database before the round (5_2_route_before_eco.odb) is kept in

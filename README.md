@@ -54,7 +54,7 @@ without drc), unless the row says otherwise.
 | power | reported | partition 44.0 mW at SS on the bench's workload (run 13), unit 225.3 mW (top run 18, with run 12's partition) | sign-off's power |
 | flat timing across the levels | setup and hold met | setup -0.7 ps at SS (one endpoint), hold -3.3 ps at FF in both modes (18 return-bus endpoints): missed (-4.5 and -4.7 ps with partition run 11 and top run 17) | `make check-flat-timing`, partition run 12 with top run 18 |
 | rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 635 (partition run 13; 606 in run 12) and 531 (top run 18), after three attempts; listed cells unpadded: 0 at both levels: missed | `make check-rules`, partition run 12 with top run 18; `scripts/rule_report.py` on partition run 13 |
-| scan | every chain shifts | 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes | `make scan-sim-part`, partition runs 12 and 13 |
+| scan | every chain shifts | partition: 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes; unit: 36 chains, 42,454 flops in 1,709 shift cycles: passes | `make scan-sim-part`, partition runs 12 and 13; `make scan-sim-top`, top run 18 with partition run 12 |
 | line and branch coverage | 90% | 100% of lines at both levels; 99.5% of branches (partition run 13) and 99.7% (top run 18) | sign-off's coverage |
 | mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 at both levels | sign-off's mutants |
 
