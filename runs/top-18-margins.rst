@@ -1,5 +1,5 @@
 Top run 18: ECO margins and useful-skew ceiling on partition run 12's views
-========================================================================
+===========================================================================
 
 :stage: synthesis to GDS with the ECO round, sign-off without drc, flat checks
 :commit: 8a1c77e (tree in build/src/top-18), in build/top-18, on the final

@@ -1,5 +1,5 @@
 Top run 19: partition run 13's views, stopped at the ECO round's limit
-=====================================================================
+======================================================================
 
 :stage: synthesis to detailed routing, ECO round (stopped); trial 19t of
         the clock tree from the run's placement
