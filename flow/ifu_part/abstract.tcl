@@ -32,6 +32,10 @@ if { [file exists $source.spef] } {
 # top's flow may read the views while they are rewritten.
 set view $::env(RESULTS_DIR)/ifu_part_$corner.lib
 write_timing_model -library_name ifu_part_$corner -cell_name ifu_part $view.partial
+
+# write_timing_model leaves the derates out of the setup and hold values
+source $::env(PART_COMMON_DIR)/view_derate.tcl
+derate_view_checks $view.partial
 file rename -force $view.partial $view
 
 if { $corner eq "slow" } {
