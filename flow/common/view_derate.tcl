@@ -13,10 +13,12 @@
 # derates cost on that pin: per data edge, what the pin's worst slack to a
 # register or macro check gives for that value with the derates less the same
 # without them, measured in the session that wrote the view (paths to the
-# block's outputs are cut for the measure). A pin that has a check in the view and no
-# checked path in the session stops the script. A change below zero (the
-# derates helping) is left out, so that no value becomes less strict than the
-# tool's.
+# block's outputs are cut for the measure). A pin that has a check in the
+# view and no checked path in the session stops the script. Where the inputs
+# count from more than one clock, a pin whose paths carry no clock (an input
+# under a path exception only) keeps the tool's value and is listed. A change
+# below zero (the derates helping) is left out, so that no value becomes less
+# strict than the tool's.
 
 proc view_check_pins { view } {
   set fh [open $view r]
@@ -40,12 +42,24 @@ proc view_check_pins { view } {
 # setup value the period less the arrival and the worst setup slack (each
 # less the input delay and the clock uncertainty, which both sessions share),
 # per data edge.
-proc view_reference_arrival { delay } {
-  set names [array names ::clock_arrival::chosen]
-  if { [llength $names] != 1 } {
-    error "derate_view_checks: the inputs count from [llength $names] reference pins, one is handled"
+
+# clock name -> its reference register's clock pin
+proc view_references {} {
+  set refs {}
+  foreach key [array names ::clock_arrival::chosen] {
+    set clock [lindex [split $key ","] 0]
+    if { [dict exists $refs $clock] } {
+      error "derate_view_checks: $clock has more than one reference pin"
+    }
+    dict set refs $clock $::clock_arrival::chosen($key)
   }
-  set pin $::clock_arrival::chosen([lindex $names 0])
+  if { [dict size $refs] == 0 } {
+    error "derate_view_checks: the inputs count from no reference pin"
+  }
+  return $refs
+}
+
+proc view_reference_arrival { pin delay } {
   # arrivals are searched on demand: a slack query brings them up to date
   sta::worst_slack_cmd $delay
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $delay]
@@ -55,12 +69,41 @@ proc view_reference_arrival { delay } {
   return [sta::time_sta_ui [$path arrival]]
 }
 
-proc view_slacks { pins } {
+# the clock of an input's delay, where the inputs count from more than one
+proc view_port_clock { pin } {
+  foreach delay {max min} {
+    foreach pe [find_timing_paths -from [get_ports $pin] -path_delay $delay -group_path_count 5 -endpoint_path_count 1] {
+      set clock [get_property $pe startpoint_clock]
+      if { $clock ne "NULL" && $clock ne "" } {
+        return [get_full_name $clock]
+      }
+    }
+  }
+  return ""
+}
+
+proc view_slacks { pins refs } {
   set slacks {}
-  set arrival(min) [view_reference_arrival min]
-  set arrival(max) [view_reference_arrival max]
+  dict for {clock ref} $refs {
+    set arrival($clock,min) [view_reference_arrival $ref min]
+    set arrival($clock,max) [view_reference_arrival $ref max]
+  }
+  set only [expr { [dict size $refs] == 1 ? [lindex [dict keys $refs] 0] : "" }]
   foreach pin $pins {
     set port [get_ports $pin]
+    set clock [expr { $only ne "" ? $only : [view_port_clock $pin] }]
+    if { $clock eq "" } {
+      # no clocked path (an input under a path exception only)
+      foreach delay {min max} {
+        foreach edge {rise fall} {
+          dict set slacks $pin $delay $edge skip
+        }
+      }
+      continue
+    }
+    if { ![info exists arrival($clock,min)] } {
+      error "derate_view_checks: $pin counts from $clock, which has no reference pin"
+    }
     foreach delay {min max} {
       foreach edge {rise fall} {
         set slack [get_property $port slack_${delay}_$edge]
@@ -68,9 +111,9 @@ proc view_slacks { pins } {
         # an unchecked pin reads an infinite slack
         if { $slack ne "" && abs($slack) < 1e6 } {
           if { $delay eq "min" } {
-            set value [expr { $arrival(min) - $slack }]
+            set value [expr { $arrival($clock,min) - $slack }]
           } else {
-            set value [expr { -($arrival(max) + $slack) }]
+            set value [expr { -($arrival($clock,max) + $slack) }]
           }
         }
         dict set slacks $pin $delay $edge $value
@@ -87,19 +130,26 @@ proc derate_view_checks { view } {
   }
   # only the checks inside the block count, not paths to its outputs
   set_false_path -to [all_outputs]
-  set derated [view_slacks $pins]
+  set refs [view_references]
+  set derated [view_slacks $pins $refs]
   unset_timing_derate
-  set nominal [view_slacks $pins]
+  set nominal [view_slacks $pins $refs]
 
   # change a pin, check and edge: derated value less nominal value
   set delta {}
   set negative 0
+  set skipped {}
   set worst {min 0 max 0}
   foreach pin $pins {
     foreach delay {min max} {
       foreach edge {rise fall} {
         set d [dict get $derated $pin $delay $edge]
         set n [dict get $nominal $pin $delay $edge]
+        if { $d eq "skip" || $n eq "skip" } {
+          dict set skipped $pin 1
+          dict set delta $pin $delay $edge 0.0
+          continue
+        }
         if { $d eq "" && $n eq "" } {
           dict set delta $pin $delay $edge ""
           continue
@@ -157,4 +207,7 @@ proc derate_view_checks { view } {
   close $fh
   puts [format "view derates: %d check values on %d pins raised, at most %.1f ps (hold) and %.1f ps (setup); %d changes below zero left out" \
           $changed [llength $pins] [dict get $worst min] [dict get $worst max] $negative]
+  if { [dict size $skipped] > 0 } {
+    puts "view derates: left as written, with no clocked path to measure: [join [dict keys $skipped] { }]"
+  }
 }

@@ -18,7 +18,12 @@ set_propagated_clock [all_clocks]
 # they are read again
 read_spef ${out}_$corner.spef
 
-write_timing_model -library_name ${cell}_$corner -cell_name $cell ${out}_$corner.lib
+write_timing_model -library_name ${cell}_$corner -cell_name $cell ${out}_$corner.lib.partial
+
+# write_timing_model leaves the derates out of the setup and hold values
+source [file join [file dirname [info script]] .. common view_derate.tcl]
+derate_view_checks ${out}_$corner.lib.partial
+file rename -force ${out}_$corner.lib.partial ${out}_$corner.lib
 
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out.lef
