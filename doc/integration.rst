@@ -671,7 +671,15 @@ The partition's views (``ifu_part_slow.lib``, ``ifu_part_typ.lib``,
 ``ifu_part_fast.lib``) are timing models that ``make part-abstract`` wrote
 from the final database of partition run 13 and its SPEF, with propagated
 clocks and an undriven ``clk_core``, one corner in each session. They rest on
-the SRAM views above. Top run 18 was built on the views of partition run 12.
+the SRAM views above. The timing model that OpenROAD writes leaves the
+derates out of each input's setup and hold value (partition run 12, fast
+view: 117.3 ps of hold at ``fill_ret_data[86]``, where the partition's own
+session times 129.3 ps and flat timing 129.5 ps), so each value is raised by
+what the derates cost on that pin in the session that wrote it (from commit
+7c36f48; partition run 13's views written again as run 13v: at most 27.5 ps
+of hold and 39.5 ps of setup at SS, ``runs/part-13v-view-derates.rst``). The
+chip's own timing on these views therefore carries the block's derates; its
+own derates apply to the views' delay arcs as usual. Top run 18 was built on the views of partition run 12.
 The top's own LEF and Liberty views were written from top run 18 (see
 Hand-off). The paths between the levels are also timed flat, from the
 netlists and SPEF of both levels, by ``make check-flat-timing``.
@@ -757,7 +765,10 @@ SDC                        ``ifu_part_{func,shift}.sdc``           ``ifu_{func,s
 Each Liberty view is written in a session with only its corner's libraries
 loaded, because with several corners loaded the timing model takes the slow
 corner's clock-to-output for all of them, and from the SDC's ``view`` mode,
-which leaves the clock ports undriven. The kit has one set of extraction
+which leaves the clock ports undriven. Its setup and hold values carry the
+derates, as described under Timing views and constraints; at the top, the
+two reset inputs, whose only paths are under path exceptions, keep the
+values as the timing model wrote them. The kit has one set of extraction
 rules, so the three SPEF files of a level are one extraction. The top's
 Liberty views of top run 18 give a ``max_clock_tree_path`` below the
 ``min_clock_tree_path`` at TT and FF (221.0 ps against 337.6 ps for
