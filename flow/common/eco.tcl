@@ -17,6 +17,22 @@ proc eco_parasitics { name } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  # The port budgets count from the register nearest the clock's mean
+  # arrival, which the SDC picks when it is read. Read again on the
+  # extracted wires, it picks as sign-off does, which reads it after them
+  # (top run 21's routed database: the SIMD inputs' worst setup read
+  # -29.6 ps from the register picked on the earlier wires and -25.8 ps from
+  # the one picked on the extracted ones). The wires are read once more
+  # after it, since the SDC's port loads are timed wrongly until they are.
+  if { ![env_var_exists_and_non_empty ECO_SDC_FILE] } {
+    utl::error FLW 987 "ECO_SDC_FILE names no constraints for the ECO round."
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc eco_slacks { label } {

@@ -120,7 +120,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_place.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export SKIP_REPORT_METRICS = 1
 
-# the ECO round on the routed database
+# the ECO round on the routed database, which reads the constraints again
+# on the extracted wires
+export ECO_SDC_FILE = $(TOP_SDC_FILE)
 # The top's round may change up to 1,500 nets. Its hold misses after routing
 # are scan paths between the park queues, whose trunk nets detour on M6 and
 # M7 around the cache's congested middle in global routing (top run 14: one

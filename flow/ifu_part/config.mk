@@ -110,7 +110,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PART_FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
 
-# the ECO round on the routed database
+# the ECO round on the routed database, which reads the constraints again
+# on the extracted wires
+export ECO_SDC_FILE = $(PART_SDC_FILE)
 # The round may change up to 1,500 nets: useful skew on the registered
 # redirect's fanout moves the hold of about 300 endpoints into the range
 # that the round repairs with delay cells (partition run 9).
