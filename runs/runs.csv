@@ -37,4 +37,6 @@ top-18-margins,synthesis to GDS with the ECO round (finished in the next session
 part-13-short-branch,synthesis to GDS with the ECO round and sign-off (SIGNOFF PASS; hold +4.4 ps at FF),6.1,0,4.4,0,0 router + 0 deck,6385,06cdbe8 (sign-off from c93a03c),2026-12-21
 top-19-eco-limit,synthesis to detailed routing (0 violations) on partition run 13's views; ECO round stopped at its net limit (3137 nets; FLW-0975); no sign-off,-35.6,,-19.6,0,0 router before the ECO round,,651b293,2026-12-21
 top-19t-clock-balance,clock tree stage again from top run 19's placement with the balancing target at the partitions' latency and a second round (slow skew 56.8 ps after balancing; stopped after the balancing),,,,,,,8d851c1,2026-12-21
-top-20-balance,synthesis onward on partition run 13's views with the new balancing (in placement at landing),,,,,,,8d851c1,2026-12-21
+top-20-balance,synthesis to GDS on partition run 13's views as written (no derates in their check values); resumed after the tree with the ECO margins of c521321; ECO round 895 nets; no sign-off,-40.0,,6.5,0,0 router after the ECO round,,8d851c1,2026-12-22
+part-13v-view-derates,timing views of partition run 13 written again with the derates in their setup and hold values (at most 27.5 ps hold and 39.5 ps setup at SS),,,,,,,7c36f48,2026-12-21
+top-21-view-derates,synthesis to GDS on partition run 13v's views and sign-off without drc (SIGNOFF FAIL: slack on 6 SIMD-input and SRAM endpoints; clock slew on 4 pins; electrical clean; levels passes); flat hold +5.1 ps,-24.4,-73.7,0.06,0,0 router,3968,7c36f48 (sign-off from cdd29ad),2026-12-22
