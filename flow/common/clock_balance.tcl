@@ -306,8 +306,16 @@ proc worst_path_slack { path_ends } {
 # Useful skew at SRAMs: a macro whose inputs miss setup while its outputs
 # and its input hold have room gets its clock pins delayed by whole buffer
 # stages, keeping the margin on every side. Hardened blocks with an
-# insertion are left alone.
-proc skew_macro_clocks { scene buffer_cell stage_ps margin_ps { max_stages 3 } } {
+# insertion are left alone. A stage costs hold its delay at the fast corner
+# where that is given (hold_stage_ps), and hold may keep its own margin
+# (hold_margin_ps), for a round whose hold repair follows.
+proc skew_macro_clocks { scene buffer_cell stage_ps margin_ps { max_stages 3 } { hold_stage_ps "" } { hold_margin_ps "" } } {
+  if { $hold_stage_ps eq "" } {
+    set hold_stage_ps $stage_ps
+  }
+  if { $hold_margin_ps eq "" } {
+    set hold_margin_ps $margin_ps
+  }
   set inserted 0
   lassign [clock_arrivals $scene] arrivals latest
   foreach inst [[ord::get_db_block] getInsts] {
@@ -333,11 +341,11 @@ proc skew_macro_clocks { scene buffer_cell stage_ps margin_ps { max_stages 3 } }
     if { $in_slack >= $margin_ps } {
       continue
     }
-    # a later clock also takes the same amount from hold at the inputs
-    set room [expr { min($out_slack, $hold_slack) - $margin_ps }]
-    set shift [expr { min($margin_ps - $in_slack, $room) }]
-    set stages [expr { int(ceil($shift / $stage_ps)) }]
-    if { $stages * $stage_ps > $room } {
+    # a later clock takes a stage's delay at the slow corner from the
+    # outputs, and its delay at the fast corner from hold at the inputs
+    set stages [expr { int(ceil(($margin_ps - $in_slack) / $stage_ps)) }]
+    while { $stages > 0 && ($stages * $stage_ps > $out_slack - $margin_ps
+                            || $stages * $hold_stage_ps > $hold_slack - $hold_margin_ps) } {
       incr stages -1
     }
     # the SRAMs stay within the registers' spread, which the skew budget covers

@@ -127,7 +127,11 @@ source [file dirname [info script]]/padding.tcl
 # (partition run 11's round left 11 listed cells unpadded)
 pad_listed_cells
 source [file dirname [info script]]/clock_balance.tcl
-skew_macro_clocks slow BUFx2_ASAP7_75t_L 25 10
+# A stage ahead of a partition's clock pin (a BUFx6f) took 14.8 ps at FF in
+# top run 21, not the 25 ps that hold had been charged, which had left three
+# partitions' SIMD inputs 13.5 to 24.4 ps short with 11.3 to 23.1 ps of
+# input hold; hold is repaired after the skew, so it keeps no margin here.
+skew_macro_clocks slow BUFx2_ASAP7_75t_L 25 10 3 15 0
 skew_gated_groups slow BUFx2_ASAP7_75t_L 25 10 2
 skew_failing_registers slow BUFx2_ASAP7_75t_L 25 10 10 2 100
 
