@@ -10,14 +10,14 @@ register ring node. Ports and their behaviour are specified in the
 "Instruction fetch and decode unit: plan" document, called the plan below.
 
 The block is not signed off. The partition of record is partition run 13
-(commit 06cdbe8, signed off from c93a03c), which passes sign-off. The top of
-record is top run 18 (commit 8a1c77e, signed off from 17999b2 without DRC,
-which passed in a run of its own from 3a725a7). Top run 18 was built on the
-views of partition run 12, not on those of partition run 13. Every figure
-of top run 18, every flat figure across the two levels and the hand-off
-views therefore rest on partition run 12 and not on the partition of
-record. No top built on partition run 13's views had finished when these
-notes were written.
+(commit 06cdbe8, signed off from c93a03c), which passes sign-off. Its timing
+views were written again from the same database with the derates in their
+setup and hold values (run 13v, commit 7c36f48). The top of record is top
+run 21f: top run 21 (commit 7c36f48) built on partition run 13v's views,
+with a second ECO round from commit 4669c8c, signed off from 83a4b43
+without DRC, which ran in a sign-off of its own. Its sign-off leaves setup
+at SS and clock slew at TT open (see below and ``signoff/pending``). Figures
+that no run on partition run 13 recorded keep their older run.
 
 Each measured figure below names the run that gave it. A figure that no
 later run recorded keeps its older run and is marked as such. Each open miss
@@ -359,22 +359,24 @@ at SS with the 5% late derate.
    * - flat figure at SS
      - value
      - run
-   * - earliest sink (``u_icache.g_fill[0].beat_q[145]``, a fill beat
-       register of the cache)
-     - 478.3 ps
-     - partition run 12, top run 18
-   * - latest sink, the insertion delay (``u_icache.g_return[1].data_q[213]``,
-       a return bus register), limit 600 ps
-     - 576.2 ps
-     - partition run 12, top run 18
+   * - earliest sink (``u_icache.g_park[2].u_park.entry_addr[77]``, a park
+       queue register of the cache)
+     - 492.4 ps
+     - partition run 13v, top run 21f
+   * - latest sink, the insertion delay
+       (``u_part1/u_align/g_wave[3].g_line[0].line[93]``, an align register
+       of a partition whose clock pin the ECO round delayed by one stage),
+       limit 600 ps
+     - 583.0 ps
+     - partition run 13v, top run 21f
    * - skew over every core register and SRAM clock pin, limit 100 ps
-     - 97.9 ps
-     - partition run 12, top run 18
+     - 90.7 ps
+     - partition run 13v, top run 21f
 
-The insertion delay and the skew meet their limits, and both extreme sinks
-are the top's own registers. Sign-off holds the registers on port paths
-within 58.8 ps of their mean arrival. They lie within 20.8 ps in partition
-run 13 and within 50.9 ps in top run 18, both at SS.
+The insertion delay and the skew meet their limits (partition run 12 with
+top run 18: 97.9 ps and 576.2 ps). Sign-off holds the registers on port
+paths within 58.8 ps of their mean arrival. They lie within 20.8 ps in
+partition run 13 and within 34.1 ps in top run 21f, both at SS.
 
 Resets
 ------
@@ -693,24 +695,26 @@ passes an SRAM):
 
    * - check
      - ``ifu_part``, partition run 13
-     - ``ifu``, top run 18 on partition run 12's views
+     - ``ifu``, top run 21f on partition run 13v's views
    * - setup at SS
      - +6.1 ps for outputs (``rst_core_n`` to ``simd_op_avail``), registers
        not recorded (+14.9 ps in partition run 12)
-     - +8.6 ps (the refill arbiter's ``held_valid[2]`` into a data SRAM)
+     - -18.3 ps on 5 endpoints: a fill-line path into two data SRAMs'
+       ``ce_in`` (-18.3 and -7.2 ps), ``simd_op_ready`` into ``u_part0``,
+       ``u_part3`` and ``u_part2`` (-13.9, -5.8 and -2.9 ps)
    * - hold at SS and TT
      - +28.4 ps and +13.5 ps
-     - +26.2 ps and +14.2 ps
+     - met
    * - hold at FF
      - +4.4 ps (``simd_op_ready`` into the op queue)
-     - +3.1 ps (``simd1_op_ready`` into ``u_part1``)
+     - +2.3 ps
    * - slew at SS
      - met, worst 291.7 ps against 320 ps
-     - five pins over the limit, worst 376.3 ps
+     - met, worst 273.2 ps
 
 In shift mode partition run 13 meets setup and hold at every corner (hold
-+5.1 ps at FF). Top run 18 meets them as well (hold +3.1 ps at FF), and
-has the same five slew misses as in functional mode.
++5.1 ps at FF). Top run 21f meets setup and hold in shift mode at every
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -719,22 +723,22 @@ has the same five slew misses as in functional mode.
    * - flat timing
      - worst slack
      - run
-   * - setup at SS, functional mode (one endpoint, ``simd3_op_ready`` into
-       an op queue register of ``u_part3``)
-     - -0.7 ps
-     - partition run 12, top run 18
-   * - setup at SS, shift mode
-     - +3,183.1 ps
-     - partition run 12, top run 18
-   * - hold at FF, functional and shift modes (18 endpoints, the return bus
-       into the fetch buffer of ``u_part0``)
-     - -3.3 ps
-     - partition run 12, top run 18
+   * - setup at SS, functional mode (7 endpoints: the two ``ce_in`` paths
+       and five ``simd0_op_ready`` paths into ``u_part0``)
+     - -18.3 ps
+     - partition run 13v, top run 21f
+   * - hold at FF, functional and shift modes
+     - +5.1 ps
+     - partition run 13v, top run 21f
 
-The top's SIMD budget times the setup miss from the top's mean arrival
-(534.0 ps flat), while the op queue register is clocked at 454.6 ps with the
-early derate. At the hold endpoints flat timing reads about 6 ps less slack
-than sign-off does on the views.
+The SIMD inputs read worse on the views than flat (top run 21: -24.4 ps on
+the views, -1.7 ps flat): sign-off counts the input budget from the mean of
+the top's own registers, 8.3 ps later than the unit's mean, and the view's
+setup value lies about 14 ps above the flat one
+(``runs/top-21-view-derates.rst``). Before the views carried the derates,
+the return buses into the partitions held 6 to 12 ps better on the views
+than flat (partition run 12 with top run 18: +3.1 ps on the views, -3.3 ps
+flat).
 
 Hand-off
 --------
@@ -745,11 +749,10 @@ is missing or empty. The partition's GDS, LEF and Liberty are copied after
 the same checksum test that the top's flow makes, because they are the views
 that the top was built and signed off on.
 
-``make handoff`` and ``make check-handoff`` ran on partition run 12 and top
-run 18, which was built on partition run 12's views, and wrote all 22 views.
-The partition's views in the hand-off are therefore those of partition run
-12, not those of the partition of record. Neither run of that pair is signed
-off, so these views are not a release.
+``make handoff`` and ``make check-handoff`` ran on partition run 13v and
+top run 21f, which was built on partition run 13v's views, and wrote all 22
+views (build/handoff-21f). Top run 21f is not signed off, so these views
+are not a release.
 
 =========================  ======================================  ======================================
 view                       ``ifu_part/``                           ``ifu/``

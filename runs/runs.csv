@@ -40,3 +40,5 @@ top-19t-clock-balance,clock tree stage again from top run 19's placement with th
 top-20-balance,synthesis to GDS on partition run 13's views as written (no derates in their check values); resumed after the tree with the ECO margins of c521321; ECO round 895 nets; no sign-off,-40.0,,6.5,0,0 router after the ECO round,,8d851c1,2026-12-22
 part-13v-view-derates,timing views of partition run 13 written again with the derates in their setup and hold values (at most 27.5 ps hold and 39.5 ps setup at SS),,,,,,,7c36f48,2026-12-21
 top-21-view-derates,synthesis to GDS on partition run 13v's views and sign-off without drc (SIGNOFF FAIL: slack on 6 SIMD-input and SRAM endpoints; clock slew on 4 pins; electrical clean; levels passes); flat hold +5.1 ps,-24.4,-73.7,0.06,0,0 router,3968,7c36f48 (sign-off from cdd29ad),2026-12-22
+top-21e-eco-sdc,second ECO round on top run 21 with the constraints read again on the extracted wires (202 nets; stopped in its routing for run 21f),-25.6,,-0.9,,,,cdd29ad,2026-12-22
+top-21f-partition-skew,second ECO round on top run 21 (clock stages at u_part1 and u_part2; 188 nets; 28 hold buffers) and sign-off without drc (SIGNOFF PARTIAL: slack and clocks open on pending rows; 27 pass); flat hold +5.1 ps and setup -18.3 ps,-18.3,-48.1,2.3,0,0 router,3977,4669c8c (sign-off from 83a4b43),2026-12-22

@@ -120,3 +120,61 @@ What comes next
   with partition run 12: 97.9 ps).
 - The leaf clock net of 114 um wants a split, or the fill-beat group's
   registers a tighter cluster.
+
+Top run 21f: a second ECO round
+-------------------------------
+
+:commit: 4669c8c (tree in build/src/top-21f), in build/top-21f, a copy of
+         top run 21 after its first round; sign-off from 83a4b43
+         (build/src/so-21f and so-21fd)
+
+Two changes to the ECO round, each made from top run 21's figures: the
+round reads the constraints again on the extracted wires, so that the port
+budgets count from the register that sign-off picks (cdd29ad), and useful
+skew at a macro's clock pins charges hold a stage's delay at FF (15 ps,
+measured 14.8 ps for the BUFx6f ahead of ``u_part3``'s pin) with no margin,
+since hold repair follows (4669c8c). ``make top-eco top-final`` ran the
+round again on top run 21's routed database at 8 threads. A first attempt
+with the SDC change alone (top run 21e, 202 nets) was stopped in its routing
+to start this one. The round's lines::
+
+    eco before: setup WNS -25.6 ps, hold WNS -0.9 ps
+    useful skew: u_part1 inputs -16.0 ps, outputs 171.0 ps, input hold 15.6 ps, 1 stages on each clock pin
+    useful skew: u_part2 inputs -25.6 ps, outputs 180.9 ps, input hold 23.1 ps, 1 stages on each clock pin
+    [INFO RSZ-0032] Inserted 28 hold buffers.
+    eco: 188 nets routed again
+    eco: 0 routing violations
+    eco after: setup WNS -18.3 ps, hold WNS 2.4 ps
+    eco after: 0 slew violations
+
+``u_part0`` (11.3 ps of input hold) got no stage.
+
+Sign-off without drc: slack and clocks OPEN on their pending rows, every
+other check passes or is not applicable. Setup at SS misses on five
+endpoints, 48.1 ps in all (top run 21: six, 73.7 ps):
+
+============================================  ==========  ===========
+endpoint                                      top run 21  top run 21f
+============================================  ==========  ===========
+``fill_line_q[0]`` to a data SRAM's ``ce_in``  -8.1 ps     -18.3 ps
+``simd0_op_ready`` into ``u_part0``            -13.5 ps    -13.9 ps
+a second data SRAM's ``ce_in``                 met         -7.2 ps
+``simd3_op_ready`` into ``u_part3``            met         -5.8 ps
+``simd2_op_ready`` into ``u_part2``            -24.4 ps    -2.9 ps
+``simd1_op_ready`` into ``u_part1``            -14.9 ps    met
+============================================  ==========  ===========
+
+The ``ce_in`` path is the same logic as in top run 21; its OA211 gate
+behind a 34-load buffer took 9 ps more after the round's routing. The clock
+slew of the ``g_fill[0]`` leaf net is unchanged (71.3 ps at TT). Hold is met
+at every corner, +2.3 ps at worst (top run 21: +0.06 ps); slew 0.273 ns at
+worst against 0.32; IR drop 1.45% (VDD) and 1.65% (VSS) against 2%; power
+225.5 mW; levels and record pass. The verdict without drc::
+
+    SIGNOFF PARTIAL ifu (not signed off): 27 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+Flat timing (partition run 13v with top run 21f): setup -18.3 ps at SS on
+seven endpoints (the two ``ce_in`` paths, -18.3 and -7.2 ps, and five
+``simd0_op_ready`` paths into ``u_part0``'s op queue, -4.0 ps at worst),
+hold +5.1 ps at FF. Moving two partitions' clocks later moves the unit's
+mean later too, so ``u_part0``, which kept its clock, lost flat setup.

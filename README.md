@@ -10,9 +10,9 @@ cache, refill arbiter, four 256-bit return buses, register ring node). The
 specification is in `doc/`: the plan, the interface, the instruction set, the
 cache protocol, the design review table and the integration notes.
 
-![the routed top, run 18](runs/ifu-6_final.png)
+![the routed top, run 21f](runs/ifu-6_final.png)
 
-The routed top (top run 18): the four partitions in blue, the cache's SRAM
+The routed top (top run 21f): the four partitions in blue, the cache's SRAM
 row in grey, the top's own cells in green, its clock trunk in red and its
 leaf nets in amber. The routed partition (run 13) is in
 `runs/ifu_part-6_final.png`.
@@ -20,12 +20,14 @@ leaf nets in amber. The routed partition (run 13) is in
 The design is **not signed off**. Both levels are routed to GDS, and every
 sign-off miss stands in `signoff/pending` with its figure and cause. The
 partition of record, partition run 13, is signed off: `SIGNOFF PASS
-ifu_part` (29 checks pass). The top of record is top run 18, built on
-partition run 12's final views (26 checks pass, drc in a run of its own
-among them; setup +8.6 ps and hold +3.1 ps met; open are five slew pins,
-and levels, which followed partition run 12's OPEN). No top built on
-partition run 13's views has finished (top run 19 stopped at its ECO
-round's net limit; top run 20 was in placement at landing).
+ifu_part` (29 checks pass). The top of record is top run 21f, built on
+partition run 13's database with its timing views written again so that
+their setup and hold values carry the derates (run 13v), and given a second
+ECO round. Its sign-off passes hold, slew, IR drop, LVS, DRC and levels
+(the partition's PASS counts for the GDS the top was built on), and misses
+setup at SS on five endpoints, three SIMD inputs into the partitions and two
+data SRAM enables, and clock slew on one leaf net; these stand in
+`signoff/pending`, so the verdict is `SIGNOFF OPEN`, not a pass.
 
 ## Targets and results
 
@@ -33,29 +35,30 @@ Timing figures are sign-off's, at SS (0.63 V, 100 C), TT and FF with 5% OCV
 (10% on the typical-only SRAM views), on extracted parasitics of the final
 layout. Partition figures are from partition run 13
 (`runs/part-13-short-branch.rst`, commit 06cdbe8, signed off from
-c93a03c), top figures from top run 18 (`runs/top-18-margins.rst`,
-commit 8a1c77e on partition run 12's views, signed off from 17999b2
-without drc), unless the row says otherwise.
+c93a03c), top figures from top run 21f (`runs/top-21-view-derates.rst`:
+top run 21 from commit 7c36f48 on partition run 13v's views, its second
+ECO round from 4669c8c, signed off from 83a4b43 without drc, drc in a run
+of its own), unless the row says otherwise.
 
 | target | specification | result | run |
 |---|---|---|---|
 | core clock, partition | 850 MHz (1,176 ps) at SS | met at every corner: +6.1 ps at SS on the core reset's path to `simd_op_avail` (run 12: +6.8 ps) | partition run 13 |
 | hold, partition | met at every corner | met at every corner: +4.4 ps at FF (run 12: -8.4 ps on 13 endpoints fed by `simd_op_ready`) | partition run 13 |
-| core clock, top | as above | met at every corner: +8.6 ps at SS (top run 17: -4.5 ps on a fill-line path into a data SRAM) | top run 18 |
-| hold, top | met at every corner | met at every corner: +3.1 ps at FF (top run 17: -1.9 ps on three L2 return inputs) | top run 18 |
+| core clock, top | as above | missed at SS on 5 endpoints: -18.3 ps (a fill-line path into a data SRAM's `ce_in`), three SIMD inputs into the partitions -2.9 to -13.9 ps; met at TT and FF (top run 21: -24.4 ps on 6; top run 18 on views without the derates: +8.6 ps) | top run 21f |
+| hold, top | met at every corner | met at every corner: +2.3 ps at FF (top run 18: +3.1 ps on views without the derates, which flat timing read at -3.3 ps) | top run 21f |
 | throughput on cache hits | 4 ops per cycle (goal at least 3.96) | 3.996 | bench `+test=workload`, both levels |
 | fetched bytes per op | at most 8 for 4 ops per cycle | 4.77 in the workload mix | bench `+test=workload` |
 | wave slots | 12 to 16 | 12 | partition run 13 |
 | partition starting utilization | 48% | 47.9% (108.864 x 129.6 um, core margin in x 16 sites; run 11 read 48.3% with 24) | floorplan check at global placement, partition run 13 |
 | die outline | about 2:1, partitions in a row | 470.016 x 241.92 um (1.943:1) | `make check-floorplan-top` |
-| skew and insertion, core domain | 100 ps and 600 ps flat | 97.9 ps and 576.2 ps at SS with the late derate: met (106.2 ps and 602.4 ps with partition run 11 and top run 17) | `make check-clock`, partition run 12 with top run 18 |
+| skew and insertion, core domain | 100 ps and 600 ps flat | 90.7 ps and 583.0 ps at SS with the late derate: met (top run 21 before its second round: 79.0 ps and 569.6 ps; partition run 12 with top run 18: 97.9 ps and 576.2 ps) | `make check-clock`, partition run 13v with top run 21f |
 | routing, DRC, LVS | clean | partition run 13: router 0, deck 0, LVS passes; top run 18: router 0, deck passes (240 of 1,200 windows), LVS passes | sign-off |
-| static IR drop | 1% partition, 2% top | partition 0.97% (VDD): met; top 1.65% (worst net) at SS: met | sign-off's ir, partition run 13, top run 18 |
-| power | reported | partition 44.0 mW at SS on the bench's workload (run 13), unit 225.3 mW (top run 18, with run 12's partition) | sign-off's power |
-| flat timing across the levels | setup and hold met | setup -0.7 ps at SS (one endpoint), hold -3.3 ps at FF in both modes (18 return-bus endpoints): missed (-4.5 and -4.7 ps with partition run 11 and top run 17) | `make check-flat-timing`, partition run 12 with top run 18 |
-| rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 635 (partition run 13; 606 in run 12) and 531 (top run 18), after three attempts; listed cells unpadded: 0 at both levels: missed | `make check-rules`, partition run 12 with top run 18; `scripts/rule_report.py` on partition run 13 |
-| scan | every chain shifts | partition: 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes; unit: 36 chains, 42,454 flops in 1,709 shift cycles: passes | `make scan-sim-part`, partition runs 12 and 13; `make scan-sim-top`, top run 18 with partition run 12 |
-| line and branch coverage | 90% | 100% of lines at both levels; 99.5% of branches (partition run 13) and 99.7% (top run 18) | sign-off's coverage |
+| static IR drop | 1% partition, 2% top | partition 0.97% (VDD): met; top 1.65% (VSS; VDD 1.45%) at SS: met | sign-off's ir, partition run 13, top run 21f |
+| power | reported | partition 44.0 mW at SS on the bench's workload (run 13), unit 225.5 mW (top run 21f, with run 13's partition) | sign-off's power |
+| flat timing across the levels | setup and hold met | hold met, +5.1 ps at FF in both modes (partition run 12 with top run 18: -3.3 ps on 18 return-bus endpoints); setup -18.3 ps at SS on 7 endpoints (two data SRAM enables, five `simd0_op_ready` paths into `u_part0`): missed (top run 21 before its second round: -8.1 ps on 2) | `make check-flat-timing`, partition run 13v with top run 21f |
+| rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 635 (partition run 13; 606 in run 12) and 351 on 48 nets (top run 21f; 531 in top run 18), after three attempts; listed cells unpadded: 0 at both levels: missed | `make check-rules`, partition run 13v (run 13's database) with top run 21f |
+| scan | every chain shifts | partition: 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes; unit: 36 chains, 42,454 flops in 1,709 shift cycles: passes | `make scan-sim-part`, partition runs 12 and 13; `make scan-sim-top`, top run 21f with partition run 13v (and top run 18 with partition run 12) |
+| line and branch coverage | 90% | 100% of lines at both levels; 99.5% of branches (partition run 13) and 99.7% (top run 21f) | sign-off's coverage |
 | mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 at both levels | sign-off's mutants |
 
 ## Tools
@@ -107,28 +110,28 @@ reference model.
 Every sign-off miss stands in `signoff/pending` with its figure. The main
 ones, and what the next pass changes:
 
-- The top has not been built and signed off on the signed-off partition
-  (run 13). Top run 19 on its views routed to 0 violations, but its ECO
-  round changed 3,137 nets, over its limit of 1,500, with a hold margin of
-  12 ps (now 8 again), and its clock balancing had taken a 35 ps later
-  target than the partitions' (`runs/top-19-eco-limit.rst`). Top run 20,
-  with the balancing target at the partitions' latency and a second
-  balancing round (slow skew 56.8 ps after balancing in trial 19t, 82.3 ps
-  in run 19), was in placement at landing. Until a top on run 13's views
-  passes, the top's `levels` check and the pair's flat checks rest on
-  partition run 12.
-- Top run 18: five slew pins at SS, up to 0.376 ns, on nets that the ECO
-  round buffered or routed again after repairing slew to the limit on
-  placement estimates; the round now keeps 15% below the limit at the top.
-  Setup (+8.6 ps) and hold (+3.1 ps) are met, and the flat skew (97.9 ps)
-  and insertion (576.2 ps) with partition run 12 are within their limits.
-- Flat timing with partition run 12 and top run 18: setup -0.7 ps at SS
-  (`simd3_op_ready` into an op queue register, clocked 79 ps before the
-  top's mean with the early derate) and hold -3.3 ps at FF on 18 return-bus
-  endpoints, 6 ps worse than sign-off reads on the views. A 12 ps hold
-  margin in the top's ECO round changed too many nets (top run 19).
+- Top setup at SS (top run 21f): a fill-line path into two data SRAMs'
+  `ce_in` (-18.3 and -7.2 ps) and the SIMD inputs into three partitions
+  (-2.9 to -13.9 ps). The partitions' timing views now carry the derates
+  (OpenROAD's timing model leaves them out: `runs/part-13v-view-derates.rst`),
+  which closed the flat hold miss and showed the SIMD inputs short on the
+  views. The SIMD inputs count from the mean of the top's own registers, and
+  the partition meets its own budget with +16.5 ps on `simd_op_ready`, 55 ps
+  of whose path is hold delay. The ECO round delays a partition's clock pin
+  where its input hold allows (`u_part1` and `u_part2` in run 21f;
+  `u_part0` has 11.3 ps of input hold); the flat skew (90.7 ps of 100)
+  leaves little room for more. Next: more setup room for the SIMD
+  inputs inside the partition, and the `ce_in` path in the ECO round.
+- Clock slew at TT on 4 pins of one leaf net of the fill-beat group
+  `g_fill[0]` (71.3 ps, limit 60): 13 loads spread over 114 um from one
+  BUFx24 in top runs 21 and 21f (top run 18: 55.8 ps). Next: split the net
+  or hold the group's registers together.
+- Flat timing (partition run 13v with top run 21f): hold met, setup -18.3 ps
+  on the same `ce_in` path and -4.0 ps on `u_part0`'s SIMD input, which lost
+  flat setup when two other partitions' clocks moved later.
 - Clock trunk segments off their layers (rule report): 635 in partition
-  run 13 (606 in run 12) and 531 in top run 18, after three attempts (the
+  run 13 (606 in run 12) and 351 in top run 21f (531 in top run 18), after
+  three attempts (the
   third, trunk nets routed alone behind fences, left 184 to 275 in trial
   12t): the
   detailed router takes M4 between tree buffers that stand side by side.
@@ -138,7 +141,8 @@ ones, and what the next pass changes:
   neither can be seen at a port.
 - SRAM timing rests on the kit's typical-only views, derated 10%.
 - Hand-off: `make handoff check-handoff` wrote all 22 views from partition
-  run 12 and top run 18; they are not a release, and `v1.0` is not tagged.
+  run 13v and top run 21f, the top's Liberty views with the derates in their
+  setup and hold values; they are not a release, and `v1.0` is not tagged.
 - `make signoff` has not run from a clean checkout in one pass; each run
   was built stage by stage from a copy of the tree named in its record.
   A change to an SDC restarts ORFS from synthesis (`clock_period.txt`
