@@ -173,6 +173,13 @@ worst against 0.32; IR drop 1.45% (VDD) and 1.65% (VSS) against 2%; power
 
     SIGNOFF PARTIAL ifu (not signed off): 27 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults; not run: drc
 
+drc in a sign-off run of its own (``--only drc``, build/src/so-21fd)::
+
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 240 of the die's 1200 windows; --seed draws others
+
+Top run 21's drc passed the same way (3,258 s).
+
 Flat timing (partition run 13v with top run 21f): setup -18.3 ps at SS on
 seven endpoints (the two ``ce_in`` paths, -18.3 and -7.2 ps, and five
 ``simd0_op_ready`` paths into ``u_part0``'s op queue, -4.0 ps at worst),

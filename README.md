@@ -52,7 +52,7 @@ of its own), unless the row says otherwise.
 | partition starting utilization | 48% | 47.9% (108.864 x 129.6 um, core margin in x 16 sites; run 11 read 48.3% with 24) | floorplan check at global placement, partition run 13 |
 | die outline | about 2:1, partitions in a row | 470.016 x 241.92 um (1.943:1) | `make check-floorplan-top` |
 | skew and insertion, core domain | 100 ps and 600 ps flat | 90.7 ps and 583.0 ps at SS with the late derate: met (top run 21 before its second round: 79.0 ps and 569.6 ps; partition run 12 with top run 18: 97.9 ps and 576.2 ps) | `make check-clock`, partition run 13v with top run 21f |
-| routing, DRC, LVS | clean | partition run 13: router 0, deck 0, LVS passes; top run 18: router 0, deck passes (240 of 1,200 windows), LVS passes | sign-off |
+| routing, DRC, LVS | clean | partition run 13: router 0, deck 0, LVS passes; top run 21f: router 0, deck passes (240 of 1,200 windows, in a sign-off run of its own), LVS passes | sign-off |
 | static IR drop | 1% partition, 2% top | partition 0.97% (VDD): met; top 1.65% (VSS; VDD 1.45%) at SS: met | sign-off's ir, partition run 13, top run 21f |
 | power | reported | partition 44.0 mW at SS on the bench's workload (run 13), unit 225.5 mW (top run 21f, with run 13's partition) | sign-off's power |
 | flat timing across the levels | setup and hold met | hold met, +5.1 ps at FF in both modes (partition run 12 with top run 18: -3.3 ps on 18 return-bus endpoints); setup -18.3 ps at SS on 7 endpoints (two data SRAM enables, five `simd0_op_ready` paths into `u_part0`): missed (top run 21 before its second round: -8.1 ps on 2) | `make check-flat-timing`, partition run 13v with top run 21f |
