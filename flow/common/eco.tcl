@@ -33,6 +33,32 @@ proc eco_parasitics { name } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  eco_input_setup_margin
+}
+
+# Inputs that the next level reaches later than their budget says get a
+# later latest arrival in the round (ECO_INPUT_SETUP_PORTS, at
+# ECO_INPUT_SETUP_DELAY ps from the same reference register as the
+# constraints), so that the round repairs their paths past the budget. The
+# constraints that sign-off reads keep the budget. Top run 21f read the
+# partitions' simd_op_ready 14 ps later on their views than the partition's
+# own budget allows for: the top's budget counts from the mean of the top's
+# own registers, 117 ps after a partition's clock pin, and the view's setup
+# value lies about 14 ps above the flat one.
+proc eco_input_setup_margin { } {
+  if { ![env_var_exists_and_non_empty ECO_INPUT_SETUP_PORTS] } {
+    return
+  }
+  if { ![env_var_exists_and_non_empty ECO_INPUT_SETUP_DELAY] } {
+    utl::error FLW 988 "ECO_INPUT_SETUP_PORTS is set without ECO_INPUT_SETUP_DELAY."
+  }
+  set ports [get_ports $::env(ECO_INPUT_SETUP_PORTS)]
+  if { [llength $ports] == 0 } {
+    utl::error FLW 989 "ECO_INPUT_SETUP_PORTS names no port."
+  }
+  set reference [at_mean_arrival clk_core]
+  set_input_delay {*}$reference -max $::env(ECO_INPUT_SETUP_DELAY) $ports
+  puts "eco: [llength $ports] inputs at $::env(ECO_INPUT_SETUP_DELAY) ps latest, from [get_full_name [lindex $reference 3]]"
 }
 
 proc eco_slacks { label } {

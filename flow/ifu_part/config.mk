@@ -118,6 +118,14 @@ export ECO_SDC_FILE = $(PART_SDC_FILE)
 # that the round repairs with delay cells (partition run 9).
 export ECO_MAX_NETS = 1500
 
+# The ECO round repairs the SIMD pick inputs to 30 ps past their budget of
+# 795 ps. The top reads simd_op_ready on the views with about 14 ps less
+# than the partition's own slack (top run 21f: -13.9 ps into u_part0 where
+# the partition kept +16.5 ps), and its input hold at u_part0 (11.3 ps)
+# leaves no room to move the partition's clock.
+export ECO_INPUT_SETUP_PORTS = simd_pick[*] simd_op_ready
+export ECO_INPUT_SETUP_DELAY = 825
+
 # clock trunk nets: their global routes below the trunk layers are lifted
 # before detailed routing, in the ECO round too
 export TRUNK_CLOCKS = clk_core
