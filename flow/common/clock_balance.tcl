@@ -504,7 +504,7 @@ proc skew_failing_registers { scene buffer_cell stage_ps margin_ps floor_ps { ma
       incr stages -1
     }
     set stages [expr { min($stages, $max_stages) }]
-    puts [format "useful skew: %s, input %.1f ps, outputs %.1f ps, %d stages" [$inst getName] $in_slack $out_slack $stages]
+    puts [format "useful skew: %s, input %.1f ps, outputs %.1f ps, room %.1f ps, %d stages" [$inst getName] $in_slack $out_slack $allowed $stages]
     if { $stages < 1 || $report_only } {
       continue
     }

@@ -195,6 +195,11 @@ if { [env_var_exists_and_non_empty PORT_HOLD_INPUTS] } {
 # reset's path to simd_op_avail, which it could not mend in the first round.
 if { [env_var_exists_and_non_empty ECO_HOLD_ONLY] } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+} elseif { [env_var_exists_and_non_empty ECO_SKIP_BUFFERING] } {
+  # Rebuffering builds its tree from the global routes of a routed net, and
+  # stopped at RSZ-0074 on a net that a first round had changed (partition
+  # run 13's second round: u_op_queue/_2563_, routes to 1 of 3 pins).
+  repair_timing_helper -skip_buffering
 } else {
   repair_timing_helper
 }
