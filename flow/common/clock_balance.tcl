@@ -308,8 +308,10 @@ proc worst_path_slack { path_ends } {
 # stages, keeping the margin on every side. Hardened blocks with an
 # insertion are left alone. A stage costs hold its delay at the fast corner
 # where that is given (hold_stage_ps), and hold may keep its own margin
-# (hold_margin_ps), for a round whose hold repair follows.
-proc skew_macro_clocks { scene buffer_cell stage_ps margin_ps { max_stages 3 } { hold_stage_ps "" } { hold_margin_ps "" } } {
+# (hold_margin_ps), for a round whose hold repair follows. Macros whose
+# master is in hold_repaired are not held back by their input hold, which
+# that repair mends at their data pins.
+proc skew_macro_clocks { scene buffer_cell stage_ps margin_ps { max_stages 3 } { hold_stage_ps "" } { hold_margin_ps "" } { hold_repaired {} } } {
   if { $hold_stage_ps eq "" } {
     set hold_stage_ps $stage_ps
   }
@@ -344,8 +346,9 @@ proc skew_macro_clocks { scene buffer_cell stage_ps margin_ps { max_stages 3 } {
     # a later clock takes a stage's delay at the slow corner from the
     # outputs, and its delay at the fast corner from hold at the inputs
     set stages [expr { int(ceil(($margin_ps - $in_slack) / $stage_ps)) }]
+    set hold_room [expr { [$master getName] in $hold_repaired ? 1e9 : $hold_slack - $hold_margin_ps }]
     while { $stages > 0 && ($stages * $stage_ps > $out_slack - $margin_ps
-                            || $stages * $hold_stage_ps > $hold_slack - $hold_margin_ps) } {
+                            || $stages * $hold_stage_ps > $hold_room) } {
       incr stages -1
     }
     # the SRAMs stay within the registers' spread, which the skew budget covers

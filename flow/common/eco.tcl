@@ -157,9 +157,22 @@ source [file dirname [info script]]/clock_balance.tcl
 # top run 21, not the 25 ps that hold had been charged, which had left three
 # partitions' SIMD inputs 13.5 to 24.4 ps short with 11.3 to 23.1 ps of
 # input hold; hold is repaired after the skew, so it keeps no margin here.
-skew_macro_clocks slow BUFx2_ASAP7_75t_L 25 10 3 15 0
+# Macros listed in ECO_HOLD_REPAIRED_MACROS (masters) take their stage
+# whatever their input hold, since the hold repair below mends it with delay
+# cells at their data pins, as it does for registers: top run 21f's data SRAM
+# g_way[1].g_chunk[3] missed setup at ce_in by 18.3 ps with 598 ps of room at
+# its outputs, and kept its clock for 9.2 ps of hold at wd_in.
+set hold_repaired [expr { [env_var_exists_and_non_empty ECO_HOLD_REPAIRED_MACROS] ? $::env(ECO_HOLD_REPAIRED_MACROS) : {} }]
+skew_macro_clocks slow BUFx2_ASAP7_75t_L 25 10 3 15 0 $hold_repaired
 skew_gated_groups slow BUFx2_ASAP7_75t_L 25 10 2
 skew_failing_registers slow BUFx2_ASAP7_75t_L 25 10 10 2 100
+
+# leaf clock nets whose far registers see too much slew get a second buffer
+# among them (ECO_CLOCK_LEAF_REACH, um)
+if { [env_var_exists_and_non_empty ECO_CLOCK_LEAF_REACH] } {
+  source $::eco_dir/clock_leaf_split.tcl
+  puts "eco: [split_wide_clock_leaves $::env(ECO_CLOCK_LEAF_REACH)] leaf clock nets split"
+}
 
 # slew on the long scan enable nets grew past the limit once routed
 # (partition run 6: 46 SE pins at 0.383 ns against 0.32). The nets that the
@@ -195,11 +208,13 @@ if { [env_var_exists_and_non_empty PORT_HOLD_INPUTS] } {
 # reset's path to simd_op_avail, which it could not mend in the first round.
 if { [env_var_exists_and_non_empty ECO_HOLD_ONLY] } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-} elseif { [env_var_exists_and_non_empty ECO_SKIP_BUFFERING] } {
-  # Rebuffering builds its tree from the global routes of a routed net, and
-  # stopped at RSZ-0074 on a net that a first round had changed (partition
-  # run 13's second round: u_op_queue/_2563_, routes to 1 of 3 pins).
-  repair_timing_helper -skip_buffering
+} elseif { [env_var_exists_and_non_empty ECO_SKIP_BUFFER_MOVES] } {
+  # A round on a database that a round has changed before: rebuffering
+  # builds its tree from the global routes of a routed net, and stopped at
+  # RSZ-0074 on a net that the first round had changed (partition run 13's
+  # second round: u_op_queue/_2563_, routes to 1 of 3 pins); buffer removal
+  # then crashed in stitchTrees, as in partition run 11's second round.
+  repair_timing_helper -skip_buffering -skip_buffer_removal
 } else {
   repair_timing_helper
 }

@@ -125,8 +125,9 @@ export ECO_MAX_NETS = 1500
 # leaves no room to move the partition's clock.
 export ECO_INPUT_SETUP_PORTS = simd_pick[*] simd_op_ready
 export ECO_INPUT_SETUP_DELAY = 825
-# The round's setup repair leaves out rebuffering (see flow/common/eco.tcl).
-export ECO_SKIP_BUFFERING = 1
+# The round's setup repair leaves out rebuffering and buffer removal, which
+# stopped a second round on partition run 13 (see flow/common/eco.tcl).
+export ECO_SKIP_BUFFER_MOVES = 1
 
 # clock trunk nets: their global routes below the trunk layers are lifted
 # before detailed routing, in the ECO round too
