@@ -149,10 +149,11 @@ export ECO_SLEW_MARGIN ?= 15
 # The data and tag SRAMs take a useful-skew stage at their clock whatever
 # their input hold, which the round's hold repair mends at their data pins.
 export ECO_HOLD_REPAIRED_MACROS = fakeram_256x128 fakeram7_256x34
-# Leaf clock nets whose farthest register lies over 70 um from the buffer
-# get a second buffer for the registers beyond 35 um: top run 21's g_fill[0]
-# leaf reached 91.9 um and its three far registers saw 71.3 ps of clock slew
-# at TT (limit 60). Only that leaf and one of g_fill[1] (86.9 um) reach so far.
+# On leaf clock nets whose farthest register lies over 70 um from the
+# buffer, the registers beyond 35 um move to the nearest leaf of their group:
+# top run 21's g_fill[0] leaf reached 91.9 um and its three far registers saw
+# 71.3 ps of clock slew at TT (limit 60). Only that leaf and one of g_fill[1]
+# (86.9 um) reach so far.
 export ECO_CLOCK_LEAF_REACH = 70
 
 # clock trunk nets: their global routes below the trunk layers are lifted
