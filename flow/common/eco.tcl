@@ -328,6 +328,24 @@ proc eco_detailed_route { arguments changed } {
   utl::error FLW 986 "ECO routing still stopped at DRT-1231 after three attempts."
 }
 
+# In a session of its own, the router held the wires that the tree's
+# non-default-rule nets already had to that rule's double spacing at cell
+# pins: partition run 13's round run again (run 13r) stopped at 376
+# violations, 269 of them on those nets, mostly against the rails at their
+# buffers' pins, unchanged through 64 iterations. With ECO_CLEAR_NDR the
+# round drops the rules before routing; sign-off holds every net to the
+# LEF's spacing.
+if { [env_var_exists_and_non_empty ECO_CLEAR_NDR] } {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "eco: non-default rules taken off $cleared nets before routing"
+}
+
 # the stage's own router settings (the hook runs inside a procedure)
 eco_detailed_route $::arguments $changed
 

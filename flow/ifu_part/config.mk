@@ -128,6 +128,8 @@ export ECO_INPUT_SETUP_DELAY = 825
 # The round's setup repair leaves out rebuffering and buffer removal, which
 # stopped a second round on partition run 13 (see flow/common/eco.tcl).
 export ECO_SKIP_BUFFER_MOVES = 1
+# and routes with the tree's non-default rules taken off (flow/common/eco.tcl)
+export ECO_CLEAR_NDR = 1
 
 # clock trunk nets: their global routes below the trunk layers are lifted
 # before detailed routing, in the ECO round too
