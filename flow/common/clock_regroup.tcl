@@ -66,10 +66,11 @@ proc leaf_clock_group { inst } {
   return ""
 }
 
-# Every register more than half the reach from its leaf buffer, on a leaf
-# whose farthest register lies over reach_um away (Manhattan distance between
-# pins), moves to the nearest other leaf of its group that is within half the
-# reach and drives fewer than limit registers. Returns the number moved.
+# Every register on a branch of the tree, and every register more than half
+# the reach from its leaf buffer on a leaf whose farthest register lies over
+# reach_um away (Manhattan distance between pins), moves to the nearest other
+# leaf of its group that is within half the reach and drives fewer than limit
+# registers. Returns the number moved.
 proc regroup_far_clock_registers { reach_um limit } {
   set block [ord::get_db_block]
   set reach [expr { round($reach_um * [$block getDbUnitsPerMicron]) }]
@@ -106,6 +107,65 @@ proc regroup_far_clock_registers { reach_um limit } {
     dict set leaves [$net getName] [list $net $driver $group [llength $loads] $loads]
   }
   set moved 0
+  # A register on a branch, a net that also drives clock buffers, sees the
+  # slew of all their inputs: top run 21g's one such register,
+  # g_park[2].u_park.entry_addr[77] on a net of 14 buffers, saw 66.0 ps at
+  # TT against 60 ps. It moves to the nearest leaf of its group.
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || [dict exists $leaves [$net getName]] } {
+      continue
+    }
+    set driver ""
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        if { [leaf_is_register_clock $iterm] } {
+          lappend registers $iterm
+        } elseif { ![[[$iterm getInst] getMaster] isBlock] } {
+          incr buffers
+        }
+      }
+    }
+    if { $driver eq "" || $buffers < 2 || [llength $registers] == 0 } {
+      continue
+    }
+    if { ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set group [leaf_clock_group [$driver getInst]]
+    foreach iterm $registers {
+      lassign [leaf_pin_point $iterm] x y
+      set best ""
+      set best_distance [expr { $reach / 2 }]
+      dict for {other other_entry} $leaves {
+        lassign $other_entry other_net other_driver other_group other_count
+        if { $other_group ne $group || $other_count >= $limit } {
+          continue
+        }
+        lassign [leaf_pin_point $other_driver] ox oy
+        set d [expr { abs($x - $ox) + abs($y - $oy) }]
+        if { $d < $best_distance } {
+          set best $other
+          set best_distance $d
+        }
+      }
+      if { $best eq "" } {
+        puts [format "clock regroup: %s stays on the branch %s; no leaf of its group within %.1f um" \
+          [[$iterm getInst] getName] [$net getName] [expr { $reach_um / 2.0 }]]
+        continue
+      }
+      set target [dict get $leaves $best]
+      $iterm disconnect
+      $iterm connect [lindex $target 0]
+      dict set leaves $best [lreplace $target 3 3 [expr { [lindex $target 3] + 1 }]]
+      puts [format "clock regroup: %s from the branch %s to %s (%.1f um)" \
+        [[$iterm getInst] getName] [$net getName] $best [ord::dbu_to_microns $best_distance]]
+      incr moved
+    }
+  }
   dict for {name entry} $leaves {
     lassign $entry net driver group count loads
     lassign [leaf_pin_point $driver] dx dy

@@ -167,9 +167,10 @@ skew_macro_clocks slow BUFx2_ASAP7_75t_L 25 10 3 15 0 $hold_repaired
 skew_gated_groups slow BUFx2_ASAP7_75t_L 25 10 2
 skew_failing_registers slow BUFx2_ASAP7_75t_L 25 10 10 2 100
 
-# registers far from their leaf clock buffer, whose clock pins see too much
-# slew, move to a nearer leaf of their group (ECO_CLOCK_LEAF_REACH, um; a
-# leaf takes at most 16 registers, the tree builder's leaves 8 to 13)
+# registers far from their leaf clock buffer, or on a branch of the tree,
+# whose clock pins see too much slew, move to a nearer leaf of their group
+# (ECO_CLOCK_LEAF_REACH, um; a leaf takes at most 16 registers, the tree
+# builder's leaves 8 to 13)
 if { [env_var_exists_and_non_empty ECO_CLOCK_LEAF_REACH] } {
   source $::eco_dir/clock_regroup.tcl
   puts "eco: [regroup_far_clock_registers $::env(ECO_CLOCK_LEAF_REACH) 16] registers moved to a nearer leaf clock net"
