@@ -951,6 +951,16 @@ comes from a top register over the band's wires and keeps 0.
 
 Partition run 4 met every budget at placement.
 
+The 30 ps allowed for the top's side of the SIMD inputs proved short at the
+top. Its budget counts from the mean of the top's own registers, which the
+trunk clocks after a partition's clock pin, and a partition's timing view
+gives ``simd_op_ready`` a setup value about 14 ps above what flat timing
+implies: top run 21f missed setup on the view by 13.9 ps into ``u_part0``
+where the partition had kept +16.5 ps, and its input hold (11.3 ps) left no
+room to clock that partition later. The ECO round therefore repairs
+``simd_pick`` and ``simd_op_ready`` to 825 ps in place of 795 ps; the
+partition's constraints and its sign-off keep 795 ps.
+
 =================================================  ==================
 path                                               slack, run 4
 =================================================  ==================
@@ -1065,7 +1075,20 @@ would need 300 ps of hold delay.
 
 Useful skew, where the flow delays the clock of an SRAM, a gated group or a
 register for its setup, never moves a sink past the latest arrival of its
-level's tree, so that it cannot add to the insertion or the skew.
+level's tree, so that it cannot add to the insertion or the skew. At the
+top's SRAMs the ECO round takes such a stage whatever the SRAM's input hold,
+which its hold repair then mends with delay cells at the data pins, as at a
+register's; a partition's clock pin takes a stage only where its input hold
+already allows it, since delay ahead of a partition's inputs costs the SIMD
+inputs their setup.
+
+A leaf clock net keeps its registers near its buffer. Where the tree builder
+left a leaf's farthest register more than 70 um from it (top run 21: three
+fill-beat registers of ``g_fill[0]`` 91.9 um away, 71.3 ps of clock slew at
+TT against 60 ps), the ECO round moves the registers beyond 35 um to the
+nearest leaf of the same clock group, which stays within 16 registers. A
+second buffer on the group's net among them lengthened that net and clocked
+the group's other leaves 74 ps later at FF (trial top run 21t).
 
 Sign-off holds the registers on port paths to within 5% of the period
 (58.8 ps) of their level's mean clock arrival. The queue SRAMs' read clock may

@@ -29,7 +29,7 @@ part-9-side-straps,detailed routing; ECO round failed (528 router violations); s
 top-15-eco,synthesis to GDS with the ECO round; sign-off without drc (SIGNOFF FAIL),-2.8,-2.8,-50.9,0,0 router,3958,f4f3798 (ECO script of 7b91726; sign-off from c505194),2026-12-21
 part-10-resume-compare,global routing (detailed routing stopped; hold budget reworked),-30.1,,-36.7,0,,,6e31384,2026-12-21
 part-11-pass-through-hold,synthesis to GDS with the ECO round and sign-off (FAIL before its pending rows: output setup -2.6 ps on the reset path; hold -5.3 ps at FF),-2.6,-9.0,-5.3,0,0 router + 0 deck,6411,51a06d7 (sign-off from 2c2357e),2026-12-21
-top-17-split-trunk,synthesis to GDS with the ECO round; sign-off without drc (SIGNOFF FAIL before its pending rows; open: setup -4.5 ps, hold -1.9 ps at FF, 1 slew pin, levels),-4.5,-4.5,-1.9,0,0 router,3918,e9be37c (sign-off from 9533d8a),2026-12-21
+top-17-split-trunk,"synthesis to GDS with the ECO round; sign-off without drc (SIGNOFF FAIL before its pending rows; open: setup -4.5 ps, hold -1.9 ps at FF, 1 slew pin, levels)",-4.5,-4.5,-1.9,0,0 router,3918,e9be37c (sign-off from 9533d8a),2026-12-21
 part-12-core-margin,synthesis to GDS with the ECO round and sign-off (FAIL: hold -8.4 ps at FF on simd_op_ready; output setup met),6.8,0,-8.4,0,0 router + 0 deck,6378,8a1c77e (sign-off from 8a1c77e),2026-12-21
 part-12e-eco-port-hold,second ECO round on a copy of run 12 with port hold in the round (routing stopped for time at 477 violations; no sign-off),6.8,,-8.2,,477 router (stopped),,4fbfa26,2026-12-21
 part-12t-trunk-layers,global routing; trunk nets detailed-routed alone behind M2-M4 fences (trial of the trunk layer rule; full route stopped),,,,0,0 router (trunk nets alone),,8a1c77e,2026-12-21
@@ -42,3 +42,6 @@ part-13v-view-derates,timing views of partition run 13 written again with the de
 top-21-view-derates,synthesis to GDS on partition run 13v's views and sign-off without drc (SIGNOFF FAIL: slack on 6 SIMD-input and SRAM endpoints; clock slew on 4 pins; electrical clean; levels passes); flat hold +5.1 ps,-24.4,-73.7,0.06,0,0 router,3968,7c36f48 (sign-off from cdd29ad),2026-12-22
 top-21e-eco-sdc,second ECO round on top run 21 with the constraints read again on the extracted wires (202 nets; stopped in its routing for run 21f),-25.6,,-0.9,,,,cdd29ad,2026-12-22
 top-21f-partition-skew,second ECO round on top run 21 (clock stages at u_part1 and u_part2; 188 nets; 28 hold buffers) and sign-off without drc (SIGNOFF PARTIAL: slack and clocks open on pending rows; 27 pass); flat hold +5.1 ps and setup -18.3 ps,-18.3,-48.1,2.3,0,0 router,3977,4669c8c (sign-off from 83a4b43),2026-12-22
+part-13r-simd-margin,ECO round again on partition run 13's routed database with simd_pick and simd_op_ready at 825 ps in the round (third try: no rebuffering or buffer removal); the round's repair reached +3.8 ps setup and +2.9 ps hold at 825 ps; routing left 376 violations (269 on non-default-rule clock nets); no GDS,3.8,,2.9,,376 router,,f72c366,2026-12-22
+part-13s-simd-margin,the same round from partition run 13's routed database before any round; hold repair left -7.8 ps (spare_count[1]); stopped in routing at 236 violations,6.7,,-7.8,,,,4361c5a,2026-12-22
+part-13t-simd-margin,as run 13r with the tree's non-default rules taken off before routing; routing left 107 violations in the op queue by the queue SRAMs' read-data pins; no GDS,3.8,,2.9,,107 router,,d895aeb,2026-12-22
