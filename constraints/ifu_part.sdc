@@ -86,7 +86,16 @@ if { $mode eq "shift" } {
   # these inputs missed hold by up to 50.9 ps), so they hold from before this
   # block's mean: 40 ps where the same input has long paths in this block, 70 ps
   # where it only loads a register
-  set_input_delay {*}$outside -max 795 $pick_in
+  # The flow repairs the pick inputs against 825 ps, 30 ps past the
+  # scheduler's budget: the top reads simd_op_ready on the views about 14 ps
+  # worse than the block's own slack and counts it from the mean of its own
+  # registers (top run 21f: -13.9 ps into u_part0 where this block kept
+  # +16.5 ps against 795). Sign-off and the views keep 795.
+  if { $mode eq "flow" } {
+    set_input_delay {*}$outside -max 825 $pick_in
+  } else {
+    set_input_delay {*}$outside -max 795 $pick_in
+  }
   set_input_delay {*}$outside -min -40 $pick_in
   set_output_delay {*}$outside -max 795 $op_out
   set_output_delay {*}$outside -min 0 $op_out
