@@ -45,3 +45,6 @@ top-21f-partition-skew,second ECO round on top run 21 (clock stages at u_part1 a
 part-13r-simd-margin,ECO round again on partition run 13's routed database with simd_pick and simd_op_ready at 825 ps in the round (third try: no rebuffering or buffer removal); the round's repair reached +3.8 ps setup and +2.9 ps hold at 825 ps; routing left 376 violations (269 on non-default-rule clock nets); no GDS,3.8,,2.9,,376 router,,f72c366,2026-12-22
 part-13s-simd-margin,the same round from partition run 13's routed database before any round; hold repair left -7.8 ps (spare_count[1]); stopped in routing at 236 violations,6.7,,-7.8,,,,4361c5a,2026-12-22
 part-13t-simd-margin,as run 13r with the tree's non-default rules taken off before routing; routing left 107 violations in the op queue by the queue SRAMs' read-data pins; no GDS,3.8,,2.9,,107 router,,d895aeb,2026-12-22
+top-21t-leaf-split,ECO round again on top run 21f with a second leaf buffer among far registers (trial; hold -9.5 ps between the split group's leaves; replaced by moving registers to the nearest leaf),-15.0,,-9.5,,,,f72c366,2026-12-22
+top-21g-leaf-regroup,"third ECO round on top run 21f (SRAM stages with hold repaired, 6 registers to nearer leaves; 160 nets) and sign-off without drc (SIGNOFF FAIL: hold -1.2 ps on one scan path, setup -14.7 ps on 3 SIMD inputs; clock slew 66.0 ps on 1 pin open; 27 pass); flat setup -3.7 ps, hold -1.2 ps",-14.7,-25.0,-1.2,0,0 router,3984.7,4361c5a (sign-off from d895aeb),2026-12-22
+top-21h-branch-register,fourth ECO round on top run 21g (branch register to its nearest leaf; 30 nets); detailed routing at 0 violations when the machine was replaced; no closing figures or sign-off,-14.5,,-1.2,,,,34ed044,2026-12-22

@@ -79,3 +79,20 @@ SS on 3 endpoints, hold -1.2 ps at FF (the same scan path), clock skew
 91.2 ps and insertion 583.0 ps (met; the earliest sink is
 ``entry_addr[77]`` at 491.9 ps), SLVT share 13.0%, rule report 363 trunk
 segments off their layers at the top, 635 in the partition.
+
+Top run 21h
+-----------
+
+The fourth round (34ed044, 8 threads, on a copy of top run 21g) moved the
+branch register ``g_park[2].u_park.entry_addr[77]`` to the nearest leaf of
+its group (``clknet_leaf_159``)::
+
+    eco before: setup WNS -14.5 ps, hold WNS -1.2 ps
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    eco: 30 nets routed again
+
+Its detailed routing had reached 0 violations when the machine was
+replaced: the round's closing timing, its final stage and its sign-off
+never ran, and its database is lost with the build folder. Top run 21g
+stays the last top with a sign-off; the three changes are in the flow that
+the next top run starts from.
