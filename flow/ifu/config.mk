@@ -127,7 +127,10 @@ export ECO_SDC_FILE = $(TOP_SDC_FILE)
 # are scan paths between the park queues, whose trunk nets detour on M6 and
 # M7 around the cache's congested middle in global routing (top run 14: one
 # 60 um detour, 95 ps of skew at FF, 248 endpoints), and each takes a buffer.
-export ECO_MAX_NETS = 1500
+# Top run 22, the first round from a new build on partition run 14's views
+# (hold -32.9 ps and 30 slew pins before it), changed 1,586 nets with its
+# SRAM stages and 27 registers moved to nearer leaves, and stopped at 1,500.
+export ECO_MAX_NETS = 2000
 # The round's margins (the round's defaults are 10 ps setup, 5 ps hold): in
 # top run 17 its repair reached +5.7 ps of setup before it routed again and
 # sign-off read -4.5 ps after (a fill-line path into a data SRAM's ce_in),
