@@ -48,3 +48,6 @@ part-13t-simd-margin,as run 13r with the tree's non-default rules taken off befo
 top-21t-leaf-split,ECO round again on top run 21f with a second leaf buffer among far registers (trial; hold -9.5 ps between the split group's leaves; replaced by moving registers to the nearest leaf),-15.0,,-9.5,,,,f72c366,2026-12-22
 top-21g-leaf-regroup,"third ECO round on top run 21f (SRAM stages with hold repaired, 6 registers to nearer leaves; 160 nets) and sign-off without drc (SIGNOFF FAIL: hold -1.2 ps on one scan path, setup -14.7 ps on 3 SIMD inputs; clock slew 66.0 ps on 1 pin open; 27 pass); flat setup -3.7 ps, hold -1.2 ps",-14.7,-25.0,-1.2,0,0 router,3984.7,4361c5a (sign-off from d895aeb),2026-12-22
 top-21h-branch-register,fourth ECO round on top run 21g (branch register to its nearest leaf; 30 nets); detailed routing at 0 violations when the machine was replaced; no closing figures or sign-off,-14.5,,-1.2,,,,34ed044,2026-12-22
+part-14-simd-flow-margin,"synthesis to GDS with the ECO round, views and sign-off (SIGNOFF FAIL: setup -0.5 ps at SS on one align register; hold +4.2 ps); the flow repairs the pick inputs against 825 ps",-0.5,-0.5,4.2,0,0 router,6399,b64afc6 (sign-off from f50576c),2026-12-22
+part-15-simd-eco-margin,synthesis to GDS with the ECO round and views (825 ps in the round only); round hold -7.7 ps; no sign-off,6.9,,-7.7,0,0 router,,7bde696,2026-12-22
+top-22-new-build,synthesis to detailed routing on partition run 14's views; ECO round stopped at its net limit (1586 nets; FLW-0975); round started again from 8454af6,-27.3,,-32.9,0,,,b64afc6,2026-12-22

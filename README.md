@@ -110,6 +110,22 @@ reference model.
 Every sign-off miss stands in `signoff/pending` with its figure. The main
 ones, and what the next pass changes:
 
+- The build folder was lost with the machine before the session of
+  2026-12-22 (second), and every level was built again from committed
+  files (`runs/part-14-simd-flow-margin.rst`). Partition run 14, whose flow
+  repairs the SIMD pick inputs against 825 ps, misses setup by 0.5 ps on one
+  align register (`SIGNOFF FAIL ifu_part`, slack only); partition run 13
+  (its database now lost) stays the partition of record. Top run 22 on run
+  14's views stopped in its ECO round at the net limit (1,586 nets); the
+  round runs again with a limit of 2,000. The top's last sign-off is top
+  run 21g (`runs/top-21g-sram-skew-regroup.rst`): hold -1.2 ps on one scan
+  path, setup -14.7 ps on three SIMD inputs, clock slew 66.0 ps on one pin;
+  `signoff/pending` still describes top run 21f.
+- Local CI (`.ci/run` in a fresh clone, empty HOME) at b64afc6: 11 passed,
+  0 failed.
+- A `make signoff` from a clean checkout was started at f50576c and
+  stopped after two minutes: it could not end before the session did.
+
 - Top setup at SS (top run 21f): a fill-line path into two data SRAMs'
   `ce_in` (-18.3 and -7.2 ps) and the SIMD inputs into three partitions
   (-2.9 to -13.9 ps). The partitions' timing views now carry the derates
