@@ -59,6 +59,15 @@ registers to nearer leaves, and stopped at its net limit::
     eco: 1586 nets routed again
     [ERROR FLW-0975] ECO changed 1586 nets, over its limit of 1500.
 
-The limit is now 2,000 (8454af6), and the round was started again from the
-routed database before the round; it had not ended when this record was
-written.
+The limit is now 2,000 (8454af6). The round started again from the routed
+database before the round (``make top-eco``) changed the same 1,586 nets
+and left violations in its routing::
+
+    eco: 1586 nets routed again
+    eco: 180 routing violations
+    [ERROR FLW-0976] ECO routing left 180 violations.
+
+Top run 22 has no GDS and no sign-off. A round of this size needs its
+cause found first: before the round the top stood at hold -32.9 ps and 30
+slew pins on partition run 14's views, where top run 21's first round, on
+partition run 13v's views, changed 849 nets.

@@ -50,4 +50,4 @@ top-21g-leaf-regroup,"third ECO round on top run 21f (SRAM stages with hold repa
 top-21h-branch-register,fourth ECO round on top run 21g (branch register to its nearest leaf; 30 nets); detailed routing at 0 violations when the machine was replaced; no closing figures or sign-off,-14.5,,-1.2,,,,34ed044,2026-12-22
 part-14-simd-flow-margin,"synthesis to GDS with the ECO round, views and sign-off (SIGNOFF FAIL: setup -0.5 ps at SS on one align register; hold +4.2 ps); the flow repairs the pick inputs against 825 ps",-0.5,-0.5,4.2,0,0 router,6399,b64afc6 (sign-off from f50576c),2026-12-22
 part-15-simd-eco-margin,synthesis to GDS with the ECO round and views (825 ps in the round only); round hold -7.7 ps; no sign-off,6.9,,-7.7,0,0 router,,7bde696,2026-12-22
-top-22-new-build,synthesis to detailed routing on partition run 14's views; ECO round stopped at its net limit (1586 nets; FLW-0975); round started again from 8454af6,-27.3,,-32.9,0,,,b64afc6,2026-12-22
+top-22-new-build,synthesis to detailed routing on partition run 14's views; ECO round stopped at its net limit (1586 nets; FLW-0975); the round again from 8454af6 left 180 routing violations (FLW-0976); no GDS,-27.3,,-32.9,0,,,b64afc6,2026-12-22

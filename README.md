@@ -117,7 +117,7 @@ ones, and what the next pass changes:
   align register (`SIGNOFF FAIL ifu_part`, slack only); partition run 13
   (its database now lost) stays the partition of record. Top run 22 on run
   14's views stopped in its ECO round at the net limit (1,586 nets); the
-  round runs again with a limit of 2,000. The top's last sign-off is top
+  round again with a limit of 2,000 left 180 routing violations (no GDS). The top's last sign-off is top
   run 21g (`runs/top-21g-sram-skew-regroup.rst`): hold -1.2 ps on one scan
   path, setup -14.7 ps on three SIMD inputs, clock slew 66.0 ps on one pin;
   `signoff/pending` still describes top run 21f.
