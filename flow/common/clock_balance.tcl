@@ -456,8 +456,12 @@ proc skew_gated_groups { scene buffer_cell stage_ps margin_ps { max_stages 3 } {
 # more than the floor while its outputs have room gets its own delay stages
 # between its clock pin and the leaf net. A register on a port path ends at
 # most 40 ps after the mean arrival, since sign-off holds those within
-# 58.8 ps of it.
-proc skew_failing_registers { scene buffer_cell stage_ps margin_ps floor_ps { max_stages 2 } { limit 100 } { report_only 0 } } {
+# 58.8 ps of it. Where not even one stage fits, a register may take one
+# short stage (short_cell, short_stage_ps) that does: partition run 14's
+# round left u_align/g_wave[8].current 0.5 ps short at sign-off with 21.4 ps
+# of room against a 25 ps stage.
+proc skew_failing_registers { scene buffer_cell stage_ps margin_ps floor_ps { max_stages 2 } { limit 100 } { report_only 0 }
+                              { short_cell "" } { short_stage_ps 0 } } {
   set inserted 0
   set seen {}
   set arrivals {}
@@ -507,11 +511,18 @@ proc skew_failing_registers { scene buffer_cell stage_ps margin_ps floor_ps { ma
       incr stages -1
     }
     set stages [expr { min($stages, $max_stages) }]
-    puts [format "useful skew: %s, input %.1f ps, outputs %.1f ps, room %.1f ps, %d stages" [$inst getName] $in_slack $out_slack $allowed $stages]
+    set cell $buffer_cell
+    if { $stages < 1 && $short_cell ne "" && $short_stage_ps > 0
+         && $short_stage_ps <= $out_slack - $margin_ps && $short_stage_ps <= $allowed } {
+      set stages 1
+      set cell $short_cell
+    }
+    puts [format "useful skew: %s, input %.1f ps, outputs %.1f ps, room %.1f ps, %d stages of %s" \
+      [$inst getName] $in_slack $out_slack $allowed $stages $cell]
     if { $stages < 1 || $report_only } {
       continue
     }
-    insert_clock_delay $clock_pin $stages $buffer_cell
+    insert_clock_delay $clock_pin $stages $cell
     incr inserted $stages
   }
   return $inserted

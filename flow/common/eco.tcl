@@ -165,7 +165,10 @@ source [file dirname [info script]]/clock_balance.tcl
 set hold_repaired [expr { [env_var_exists_and_non_empty ECO_HOLD_REPAIRED_MACROS] ? $::env(ECO_HOLD_REPAIRED_MACROS) : {} }]
 skew_macro_clocks slow BUFx2_ASAP7_75t_L 25 10 3 15 0 $hold_repaired
 skew_gated_groups slow BUFx2_ASAP7_75t_L 25 10 2
-skew_failing_registers slow BUFx2_ASAP7_75t_L 25 10 10 2 100
+# A BUFx2 in SLVT takes about 18 ps at SS into one clock pin, in LVT 21 ps
+# (OpenSTA on the SS libraries, 1 fF, 10 ps input slew); the short stage is
+# counted at 20 ps.
+skew_failing_registers slow BUFx2_ASAP7_75t_L 25 10 10 2 100 0 BUFx2_ASAP7_75t_SL 20
 
 # registers far from their leaf clock buffer, or on a branch of the tree,
 # whose clock pins see too much slew, move to a nearer leaf of their group
