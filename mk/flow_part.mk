@@ -18,7 +18,7 @@ PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) NUM_CORES=$(PART_CORES) \
   DONT_USE_CELLS='$(PART_DONT_USE)'
 
-.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-eco part-final part-early \
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-eco part-eco-rounds part-final part-early \
   part-abstract check-floorplan-part check-floorplan-bad part-image
 
 part-synth:
@@ -50,6 +50,14 @@ part-route:
 # streams from it
 part-eco:
 	$(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco
+
+# further rounds while the last one left timing or slew unmet, up to
+# ECO_ROUNDS rounds with the route stage's own (scripts/eco_rounds.py)
+ECO_ROUNDS ?= 3
+PART_LOGS = $(PART_WORK)/logs/asap7/ifu_part/$(PART_VARIANT)
+
+part-eco-rounds:
+	python3 $(PART_ROOT)/scripts/eco_rounds.py $(PART_LOGS) $(ECO_ROUNDS) -- $(MAKE) --no-print-directory part-eco
 
 part-final:
 	$(PART_ORFS) $(PART_RESULTS)/6_final.def

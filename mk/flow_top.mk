@@ -30,7 +30,7 @@ top-views-check:
 	  && md5sum --check --quiet ifu_part.views.md5 \
 	  || { echo "The partition's views in $(TOP_PART_VIEWS) are not those of its final database: make part-final part-abstract"; exit 1; }
 
-.PHONY: top-views-check top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-early check-floorplan-top \
+.PHONY: top-views-check top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-rounds top-final top-early check-floorplan-top \
   top-image
 
 # the netlist only: the database is built by the floorplan, which needs the
@@ -55,6 +55,13 @@ top-route: top-views-check
 
 top-eco: top-views-check
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco
+
+# further rounds while the last one left timing or slew unmet (ECO_ROUNDS,
+# set with the partition's)
+TOP_LOGS = $(TOP_WORK)/logs/asap7/ifu/$(TOP_VARIANT)
+
+top-eco-rounds: top-views-check
+	python3 $(TOP_ROOT)/scripts/eco_rounds.py $(TOP_LOGS) $(ECO_ROUNDS) -- $(MAKE) --no-print-directory top-eco
 
 # KLayout draws a DEF wire whose last point carries an extension with that
 # extension at its whole end, so such ends are split off before streaming

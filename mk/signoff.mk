@@ -1,4 +1,4 @@
-# Every level from a clean checkout to GDS, the ECO round included, then
+# Every level from a clean checkout to GDS, the ECO rounds included, then
 # sign-off, the project's own checks and the hand-off views with their check. The partition's views are written
 # from its routed database before the top is built on them. A level that
 # misses a check still lets the rest run, and the target fails at the end
@@ -13,10 +13,14 @@ signoff: signoff-part signoff-top own-checks handoff-views
 
 build-part:
 	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) part-route PART_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) part-eco-rounds PART_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) part-final PART_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) part-abstract PART_VIEW_SOURCE=6_final PART_CORES=$(SIGNOFF_JOBS)
 
 build-top: build-part
+	$(MAKE) top-route TOP_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) top-eco-rounds TOP_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) top-final TOP_CORES=$(SIGNOFF_JOBS)
 
 signoff-part: build-part

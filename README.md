@@ -76,7 +76,7 @@ covered by the project's own scripts, each shown failing on a bad input.
 
 | command | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the ECO round included, then `signoff` on each level and every own check (hours; outside CI) |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO rounds included, then `signoff` on each level and every own check (hours; outside CI) |
 | `make bench` | lock, design, the testbench runs and coverage through `signoff` |
 | `make mutants` | signoff's mutation check |
 | `make model-test` | the reference model's self-test |
@@ -86,6 +86,7 @@ covered by the project's own scripts, each shown failing on a bad input.
 | `make part-early` | `signoff --early` on the partition's placed database |
 | `make part-cts`, `make part-grt`, `make part-route`, `make part-final` | the partition through its clock tree, global routing, detailed routing with the ECO round, and GDS |
 | `make part-eco`, `make top-eco` | the ECO round again on a level's routed database; `part-final` or `top-final` then fills and streams from it |
+| `make part-eco-rounds`, `make top-eco-rounds` | further ECO rounds while the last left setup, hold or slew unmet by its own figures, up to `ECO_ROUNDS` (3, the route stage's round included); `make signoff` runs them |
 | `make part-abstract` | the partition's LEF and one Liberty view per corner, each in a session of its own, from the routed database and its SPEF |
 | `make top-synth`, `make top-place`, `make top-early` | the top level |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS |
