@@ -201,11 +201,16 @@ set ::env(HOLD_SLACK_MARGIN) [expr { [env_var_exists_and_non_empty ECO_HOLD_MARG
 # data pins here too: the flow's hold repair buffers where such an input fans
 # out, ahead of its long paths, and left simd_op_ready at -9.2 ps into the op
 # queue (partition run 12).
-if { [env_var_exists_and_non_empty PORT_HOLD_INPUTS] } {
+# A level may list such inputs for the round alone (ECO_PORT_HOLD_INPUTS,
+# ECO_PORT_HOLD_SETUP_FLOOR), in place of the flow's.
+set port_hold_inputs [expr { [env_var_exists_and_non_empty ECO_PORT_HOLD_INPUTS] ? $::env(ECO_PORT_HOLD_INPUTS)
+                             : ([env_var_exists_and_non_empty PORT_HOLD_INPUTS] ? $::env(PORT_HOLD_INPUTS) : {}) }]
+if { [llength $port_hold_inputs] } {
   source $::eco_dir/scan_hold.tcl
   source $::eco_dir/port_hold.tcl
-  set floor [expr { [env_var_exists_and_non_empty PORT_HOLD_SETUP_FLOOR] ? $::env(PORT_HOLD_SETUP_FLOOR) : 90 }]
-  repair_port_hold [get_ports $::env(PORT_HOLD_INPUTS)] BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) $floor 20 0
+  set floor [expr { [env_var_exists_and_non_empty ECO_PORT_HOLD_SETUP_FLOOR] ? $::env(ECO_PORT_HOLD_SETUP_FLOOR)
+                    : ([env_var_exists_and_non_empty PORT_HOLD_SETUP_FLOOR] ? $::env(PORT_HOLD_SETUP_FLOOR) : 90) }]
+  repair_port_hold [get_ports $port_hold_inputs] BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) $floor 20 0
 }
 
 # A round for hold alone (ECO_HOLD_ONLY): on partition run 11's second

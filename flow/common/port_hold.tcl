@@ -26,13 +26,20 @@ proc port_hold_pins { ports margin_ps setup_floor_ps } {
   }
   # Setup slack is read once the path lists are gone: read among them, it
   # stopped openroad on an assertion.
+  # Input pins of the hardened blocks whose masters PORT_HOLD_BLOCK_MASTERS
+  # lists count as data pins: at the top, the SIMD inputs reach the
+  # partitions' pins from the ports with no register between, and the
+  # round's repair_timing left u_part1/simd_op_ready at -10.2 ps through
+  # three rounds (top run 23) with 44 ps of setup slack there.
+  set blocks [expr { [env_var_exists_and_non_empty PORT_HOLD_BLOCK_MASTERS] ? $::env(PORT_HOLD_BLOCK_MASTERS) : {} }]
   set pins {}
   set short 0
   set branch {}
   foreach name [dict keys $found] {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
-    if { [[$iterm getMTerm] getName] ni {D SI} } {
+    if { [[$iterm getMTerm] getName] ni {D SI}
+         && [[[$iterm getInst] getMaster] getName] ni $blocks } {
       continue
     }
     if { [get_property $pin slack_max] < $setup_floor_ps } {

@@ -43,6 +43,11 @@ proc delay_pins_in_passes { finder buffer_cell prefix passes { refresh 1 } } {
     }
     foreach {pin iterm} $pins {
       set origin [[$iterm getInst] getLocation]
+      # a hardened block's origin lies far from its pins: at its own pin
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set box [$iterm getBBox]
+        set origin [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
       insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
         -location [list [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]] \
         -buffer_name ${prefix}_$hold_delay_count($prefix)

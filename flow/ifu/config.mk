@@ -159,6 +159,16 @@ export ECO_HOLD_REPAIRED_MACROS = fakeram_256x128 fakeram7_256x34
 # (86.9 um) reach so far.
 export ECO_CLOCK_LEAF_REACH = 70
 
+# The SIMD inputs reach the partitions' pins from the top's ports with no
+# register between. In top run 23 the round's repair_timing left
+# u_part1/simd_op_ready at -10.2 ps of hold (and 40 pick and redirect pins
+# of u_part0 and u_part1 under zero) through three rounds, with 44 ps of
+# setup slack at SS there; the round now delays those pins one buffer a pass
+# while their setup slack stays above its own margin (flow/common/port_hold.tcl).
+export ECO_PORT_HOLD_INPUTS = simd*_pick[*] simd*_op_ready simd*_redirect_valid simd*_redirect_wave[*]
+export ECO_PORT_HOLD_SETUP_FLOOR = 20
+export PORT_HOLD_BLOCK_MASTERS = ifu_part
+
 # clock trunk nets: their global routes below the trunk layers are lifted
 # before detailed routing, in the ECO round too
 export TRUNK_CLOCKS = clk_core clk_ring
