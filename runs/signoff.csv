@@ -4,33 +4,33 @@ ifu,bench_cycles,3379
 ifu,bench_ops_per_cycle,3.996
 ifu,bench_window_end_ns,3369.8
 ifu,bench_window_start_ns,1253
-ifu,cell_area_um2,3976.65
+ifu,cell_area_um2,3977.37
 ifu,core_area_um2,112173
 ifu,die_area_um2,113706
 ifu,excepted_endpoints,960
 ifu,exceptions,10
-ifu,hold_slack_ns,0.002317
+ifu,hold_slack_ns,-0.001538
 ifu,max_delays_ns,16.176
 ifu,period_ns,1.176
-ifu,power_mw,225.467
-ifu,setup_slack_ns,-0.018342
+ifu,power_mw,225.515
+ifu,setup_slack_ns,0.011537
 ifu,synth_cells,22401
 ifu,timed_endpoints,25242
-ifu,wire_length_um,452376
+ifu,wire_length_um,453592
 ifu_part,bench_bytes_per_op,4.774
 ifu_part,bench_cycles,3379
 ifu_part,bench_ops_per_cycle,3.996
 ifu_part,bench_window_end_ns,3369.8
 ifu_part,bench_window_start_ns,1253
-ifu_part,cell_area_um2,6384.6
+ifu_part,cell_area_um2,6399.6
 ifu_part,core_area_um2,13653.4
 ifu_part,die_area_um2,14108.8
 ifu_part,excepted_endpoints,0
 ifu_part,exceptions,2
-ifu_part,hold_slack_ns,0.004438
+ifu_part,hold_slack_ns,0.004166
 ifu_part,period_ns,1.176
-ifu_part,power_mw,43.9986
-ifu_part,setup_slack_ns,0.006104
+ifu_part,power_mw,44.0263
+ifu_part,setup_slack_ns,0.004135
 ifu_part,synth_cells,31272
 ifu_part,timed_endpoints,39336
-ifu_part,wire_length_um,280350
+ifu_part,wire_length_um,283273
