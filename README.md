@@ -141,6 +141,8 @@ ones, and what the next pass changes:
   checkout, where the lock is not compared (`lock` not applicable); the
   lock was compared in the checkout at c32c240 (`--only lock`, passes at
   both levels).
+- Local CI (`.ci/run` in a fresh clone, empty HOME) at 602bbe6: 11
+  passed, 0 failed; after it only records and this README changed.
 - Two classes of control-logic mutant survive; the plan explains why
   neither can be seen at a port.
 - SRAM timing rests on the kit's typical-only views, derated 10%.
