@@ -210,7 +210,25 @@ if { [llength $port_hold_inputs] } {
   source $::eco_dir/port_hold.tcl
   set floor [expr { [env_var_exists_and_non_empty ECO_PORT_HOLD_SETUP_FLOOR] ? $::env(ECO_PORT_HOLD_SETUP_FLOOR)
                     : ([env_var_exists_and_non_empty PORT_HOLD_SETUP_FLOOR] ? $::env(PORT_HOLD_SETUP_FLOOR) : 90) }]
-  repair_port_hold [get_ports $port_hold_inputs] BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) $floor 20 0
+  if { [env_var_exists_and_non_empty ECO_PORT_HOLD_SETUP_KEEP] } {
+    set cells [expr { [env_var_exists_and_non_empty ECO_PORT_HOLD_CELLS] ? $::env(ECO_PORT_HOLD_CELLS) : {BUFx2_ASAP7_75t_L} }]
+    repair_port_hold_kept [get_ports $port_hold_inputs] $cells $::env(HOLD_SLACK_MARGIN) $floor \
+      $::env(ECO_PORT_HOLD_SETUP_KEEP) 20
+  } else {
+    repair_port_hold [get_ports $port_hold_inputs] BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) $floor 20 0
+  }
+}
+
+# With a kept setup slack, the port hold buffers of this round and the
+# earlier ones, with their drivers, are held through the timing repair, whose
+# setup repair to its margin would make them fast again.
+set port_hold_held {}
+if { [llength $port_hold_inputs] && [env_var_exists_and_non_empty ECO_PORT_HOLD_SETUP_KEEP] } {
+  set port_hold_held [port_hold_chain_cells]
+  if { [llength $port_hold_held] } {
+    set_dont_touch $port_hold_held
+  }
+  puts "port hold: [llength $port_hold_held] cells held through the timing repair"
 }
 
 # A round for hold alone (ECO_HOLD_ONLY): on partition run 11's second
@@ -227,6 +245,9 @@ if { [env_var_exists_and_non_empty ECO_HOLD_ONLY] } {
   repair_timing_helper -skip_buffering -skip_buffer_removal
 } else {
   repair_timing_helper
+}
+if { [llength $port_hold_held] } {
+  unset_dont_touch $port_hold_held
 }
 
 # Only new and resized cells move. Legalizing around them moved enough

@@ -100,3 +100,103 @@ proc repair_port_hold { ports buffer_cell margin_ps setup_floor_ps { passes 10 }
   puts "port hold: $count delay buffers in $done passes"
   return $count
 }
+
+# the pins that were given, for delay_pins_in_passes
+proc port_hold_given { pins } {
+  return $pins
+}
+
+# repair_port_hold with a setup slack kept after each buffer (keep_ps): a
+# buffer whose pin's setup slack falls under it once the buffer is in becomes
+# the next, faster cell of the list (buffer_cells, the first is placed), and
+# is taken out again when the last one falls under it too; that pin then
+# gets no other buffer in this round. The floor (setup_floor_ps) only
+# chooses the pins worth a try. In top run 23's fourth round a BUFx2 in LVT
+# went on u_part1/simd_op_ready where setup stood above the 20 ps floor, the
+# round's setup repair to its 20 ps margin then made it a BUFx6f in SLVT, and
+# sign-off read -1.5 ps of hold there with +16.6 ps of setup; in a trial of
+# this round (top run 24x) the BUFx2 in LVT left that pin under 5 ps of setup
+# and was taken out. Gives the number of buffers kept.
+proc repair_port_hold_kept { ports buffer_cells margin_ps setup_floor_ps keep_ps passes } {
+  global hold_delay_count
+  if { ![info exists hold_delay_count(port_hold)] } {
+    set hold_delay_count(port_hold) 0
+  }
+  set refused {}
+  set kept 0
+  for { set pass 0 } { $pass < $passes } { incr pass } {
+    set pins {}
+    foreach {pin iterm} [port_hold_pins $ports $margin_ps $setup_floor_ps] {
+      if { ![dict exists $refused [get_full_name $pin]] } {
+        lappend pins $pin $iterm
+      }
+    }
+    if { ![llength $pins] } {
+      break
+    }
+    set index $hold_delay_count(port_hold)
+    set placed {}
+    foreach {pin iterm} $pins {
+      lappend placed [get_full_name $pin] port_hold_$index
+      incr index
+    }
+    delay_pins_in_passes [list port_hold_given $pins] [lindex $buffer_cells 0] port_hold 1 0
+    set swapped 0
+    set removed 0
+    foreach {name buffer} $placed {
+      if { [get_property [get_pins $name] slack_max] >= $keep_ps } {
+        incr kept
+        continue
+      }
+      # insert_buffer appends a number to the name that it is given, so the
+      # buffer is the pin's driver
+      set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction == output"]
+      if { [llength $drivers] != 1 || ![string match ${buffer}* [set cell [get_full_name [[lindex $drivers 0] instance]]]] } {
+        utl::error FLW 976 "port hold: buffer $buffer at $name not found."
+      }
+      set fits 0
+      foreach faster [lrange $buffer_cells 1 end] {
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */$faster] 0]
+        if { [get_property [get_pins $name] slack_max] >= $keep_ps } {
+          set fits 1
+          break
+        }
+      }
+      if { $fits } {
+        incr kept
+        incr swapped
+        continue
+      }
+      # remove_buffers with an empty argument strips every buffer
+      remove_buffers [get_cells $cell]
+      if { [llength [get_cells -quiet $cell]] } {
+        utl::error FLW 977 "port hold: buffer $cell at $name could not be taken out."
+      }
+      dict set refused $name 1
+      incr removed
+    }
+    puts "port hold: pass [expr { $pass + 1 }]: [expr { [llength $placed] / 2 }] buffers placed, $swapped made\
+      faster and $removed taken out again under $keep_ps ps of setup"
+  }
+  puts "port hold: $kept delay buffers kept, [dict size $refused] pins left to repair for their setup slack:\
+    [join [dict keys $refused]]"
+  return $kept
+}
+
+# every port hold buffer with the buffer or gate that drives it, unless that
+# is a hardened block, so that the round's timing repair keeps their delay
+proc port_hold_chain_cells { } {
+  set cells {}
+  foreach cell [get_cells -quiet port_hold_*] {
+    lappend cells $cell
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        set inst [$driver instance]
+        if { ![[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
+          lappend cells $inst
+        }
+      }
+    }
+  }
+  return $cells
+}

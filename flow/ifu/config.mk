@@ -166,7 +166,19 @@ export ECO_CLOCK_LEAF_REACH = 70
 # setup slack at SS there; the round now delays those pins one buffer a pass
 # while their setup slack stays above its own margin (flow/common/port_hold.tcl).
 export ECO_PORT_HOLD_INPUTS = simd*_pick[*] simd*_op_ready simd*_redirect_valid simd*_redirect_wave[*]
-export ECO_PORT_HOLD_SETUP_FLOOR = 20
+# Each buffer must leave the pin 5 ps of setup slack once it is in, or it
+# becomes the next, faster cell of the list, or is taken out again after the
+# last; the buffers and their drivers are then held through the round's
+# timing repair. In top run 23's fourth round that repair, to its 20 ps setup
+# margin, made u_part1/simd_op_ready's BUFx2 in LVT a BUFx6f in SLVT, and
+# sign-off read -1.5 ps of hold there with +16.6 ps of setup. Pins from 10 ps
+# of setup slack up get a try. The list runs from the most delay at FF to the
+# least cost at SS: with 5 fF at their output the Liberty tables give
+# 16.7/32.4 ps (BUFx2 LVT, FF/SS), 14.8/26.9 (BUFx2 SLVT), 12.7/23.1 (BUFx3
+# SLVT), 11.7/21.2 (BUFx4f SLVT) and 10.5/19.0 (BUFx6f SLVT).
+export ECO_PORT_HOLD_SETUP_FLOOR = 10
+export ECO_PORT_HOLD_SETUP_KEEP = 5
+export ECO_PORT_HOLD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export PORT_HOLD_BLOCK_MASTERS = ifu_part
 
 # clock trunk nets: their global routes below the trunk layers are lifted
