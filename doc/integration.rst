@@ -9,15 +9,17 @@ register ring node. Ports and their behaviour are specified in the
 "Interface" document. Floorplan, clocking and budgets are derived in the
 "Instruction fetch and decode unit: plan" document, called the plan below.
 
-The block is not signed off. The partition of record is partition run 13
-(commit 06cdbe8, signed off from c93a03c), which passes sign-off. Its timing
-views were written again from the same database with the derates in their
-setup and hold values (run 13v, commit 7c36f48). The top of record is top
-run 21f: top run 21 (commit 7c36f48) built on partition run 13v's views,
-with a second ECO round from commit 4669c8c, signed off from 83a4b43
-without DRC, which ran in a sign-off of its own. Its sign-off leaves setup
-at SS and clock slew at TT open (see below and ``signoff/pending``). Figures
-that no run on partition run 13 recorded keep their older run.
+The block is not signed off. The partition of record is partition run 16
+(commit e090f9f, signed off from 251f1ef), which passes sign-off
+(``SIGNOFF PASS ifu_part``). The top of record is top run 23, built on
+partition run 16's views with four ECO rounds. Commit 251f1ef ran it to
+the end of its third round, and c32c240 ran the fourth round and the GDS.
+It was signed off from 602bbe6. Its sign-off passes setup, clocks, IR
+drop, DRC, LVS and the level check, and misses hold at FF by 1.5 ps on two
+endpoints (``simd1_op_ready`` into ``u_part1``), which flat timing of the
+same databases meets. That miss stands in ``signoff/pending``, so the
+verdict is ``SIGNOFF OPEN ifu`` and not a pass. Figures that neither run
+recorded keep their older run.
 
 Each measured figure below names the run that gave it. A figure that no
 later run recorded keeps its older run and is marked as such. Each open miss
@@ -34,7 +36,7 @@ item                   value
 =====================  =====================================================
 outline                470.016 um by 241.92 um (1.943:1)
 partitions             ``u_part<n>``, 108.864 um by 129.6 um (the LEF of
-                       partition run 13), in R0 at x = 5.184 + 117.504n um
+                       partition run 16), in R0 at x = 5.184 + 117.504n um
                        and y = 6.912 um
 cache SRAM row         ten SRAMs along the north edge, bottom edge at
                        y = 155.52 um, from x = 103.032 um, 263.94 um wide
@@ -60,15 +62,15 @@ height of the die.
 =========================================  ================  ==============
 figure                                     value             run
 =========================================  ================  ==============
-M7 tracks over the die                     7,344             top run 18
-tracks reserved and taken out of the grid  1,836             top run 18
-tracks left to the block's routing         5,508             top run 18
+M7 tracks over the die                     7,344             top run 23
+tracks reserved and taken out of the grid  1,836             top run 23
+tracks left to the block's routing         5,508             top run 23
 =========================================  ================  ==============
 
-These counts were read from the routing grid of the final database of top
-run 18, which holds the M7 tracks as three patterns of 1,836 tracks at a
-0.256 um step. They follow from the die width alone, as derived in the plan
-(Manufacturability rules).
+These counts were read from the final database of top run 23. Its routing
+grid holds the M7 tracks as three patterns of 1,836 tracks at a 0.256 um
+step, and it holds 1,836 routing obstructions on M7. They follow from the
+die width alone, as derived in the plan (Manufacturability rules).
 
 The floorplan step removes the reserved tracks from the block's routing grid
 and covers each with a routing obstruction one wire wide, and no power shape
@@ -79,8 +81,8 @@ to M8 through stacks and bridges on the middle free track of each group of
 four (``k mod 4 = 1``).
 
 The rule report (``make check-rules``) counts signal segments and vias on
-reserved tracks. It found none on top run 18 with partition run 12. The
-partition routes nothing above M6 (sign-off of partition run 13 measures no
+reserved tracks. It found none on top run 23 with partition run 16. The
+partition routes nothing above M6 (sign-off of partition run 16 measures no
 wire on M7), so it has no M7 shape of its own.
 
 Pins
@@ -136,8 +138,8 @@ those of SIMD 0 moved east by 117.504n um.
    * - pins, west to east
      - group start in the pin order, um
      - pitch, um
-     - pin centres in the partition, partition run 13, um
-     - SIMD 0 in the top, top run 18, um
+     - pin centres in the partition, partition run 16, um
+     - SIMD 0 in the top, top run 23, um
    * - ``simd<n>_redirect_valid``, ``redirect_wave[3]`` to ``[0]``,
        ``redirect_pc[47]`` to ``[0]``
      - 2.976
@@ -169,9 +171,9 @@ those of SIMD 0 moved east by 117.504n um.
      - 65.004 to 83.148
 
 The top's positions were read from the LEF that the hand-off wrote from top
-run 18. Each of those pins lies 5.184 um (the origin of ``u_part0``) east of
-its partition pin. The LEF of partition run 13 is identical to that of
-partition run 12, on which top run 18 was built.
+run 23, and the partition's from the LEF of partition run 16, on which top
+run 23 was built. Each top pin lies 5.184 um (the origin of ``u_part0``)
+east of its partition pin.
 
 The order must match the scheduler's. The pick, ``op_avail`` and
 ``op_ready`` pins must stay at the middle of the span, because the pick
@@ -194,17 +196,17 @@ SRAM row, in the order below from west to east.
      - run
    * - ``l2_ret_data[0]`` to ``[127]``
      - 103.452 to 207.084
-     - top run 18
+     - top run 23
    * - ``l2_ret_valid``, ``l2_ret_ready``, ``l2_live``, ``l2_req_valid``,
        ``l2_req_ready``
      - 207.900 to 211.164
-     - top run 18
+     - top run 23
    * - ``l2_req_addr[0]`` to ``[47]``
      - 211.980 to 250.332
-     - top run 18
+     - top run 23
    * - ``l2_ret_data[128]`` to ``[255]``
      - 251.148 to 354.780
-     - top run 18
+     - top run 23
 
 The pitch is 0.816 um.
 
@@ -222,39 +224,39 @@ West pins
    * - ``rst_core_n``, ``rst_ring_n``
      - M4
      - 138.252, 138.636
-     - top run 18
+     - top run 23
    * - ``clk_ring``
      - M6
      - 140.112
-     - top run 18
+     - top run 23
    * - ``clk_core``
      - M6
      - 145.488
-     - top run 18
+     - top run 23
    * - ``scan_en``
      - M4
      - 148.044
-     - top run 18
+     - top run 23
    * - ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to
        ``scan_out[35]``, 0.288 um apart
      - M4
      - 148.332 to 168.780
-     - top run 18
+     - top run 23
    * - ``ring_in_valid``, ``ring_in_data[0]`` to ``[47]``
      - M4
      - 172.044 to 185.868
-     - top run 18
+     - top run 23
    * - ``ring_out_valid``, ``ring_out_data[0]`` to ``[47]``
      - M4
      - 186.156 to 199.980
-     - top run 18
+     - top run 23
 
 ``clk_core`` lies at the middle of the band that carries its trunk, and
 ``clk_ring`` one partition strap pitch (5.376 um) lower, in the same gap
 between the partitions' M6 strap pairs.
 
 The partition's signal pins are on M5 on its north and south edges (382 and
-220 pins in the LEF of partition run 13), with ``clk_core`` on M6 at the
+220 pins in the LEF of partition run 16), with ``clk_core`` on M6 at the
 middle of the north edge (x = 54.444 um) and ``rst_core_n`` on the south edge
 beside ``op_ready`` (x = 59.244 um). The chip sees them only through the top.
 
@@ -284,7 +286,7 @@ The port budgets count from the mean clock arrival at the block's
 registers. The chip's tree must therefore reach the block's ``clk_core`` pin
 earlier than the SIMD schedulers' and L2's registers by the block's mean
 latency, and the same holds for ``clk_ring`` and the ring's neighbours.
-The top's Liberty views of top run 18 give no usable clock-tree path at TT
+The top's Liberty views of top run 23 give no usable clock-tree path at TT
 and FF (see Hand-off), so the mean arrivals below stand in for them. They
 are counted from the top's clock pins.
 
@@ -298,55 +300,58 @@ are counted from the top's clock pins.
      - FF
      - run
    * - ``clk_core``, sign-off
-     - 496.8 ps
-     - 394.7 ps
-     - 337.3 ps
-     - top run 18
+     - 467.3 ps
+     - 371.9 ps
+     - 318.5 ps
+     - top run 23
    * - ``clk_ring``, sign-off
-     - 219.5 ps
-     - 166.8 ps
-     - 138.1 ps
-     - top run 18
+     - 225.8 ps
+     - 169.0 ps
+     - 138.7 ps
+     - top run 23
    * - ``clk_core``, after routing (the flow's extraction)
      - 504.0 ps
      - not recorded
      - 348.7 ps
      - top run 17, not recorded for a later top
 
-Sign-off of top run 18 puts the skew of the top's tree at 91.8 ps and its
-clock slew at 55.8 ps (limit 60 ps), both at SS. The arms reach the four
-partition pins at 303.4 to 307.6 ps at SS and 233.1 to 236.0 ps at FF,
-within 4.2 ps of one another, in top run 17, the last top to record them.
-The top balances its own sinks to the partition pin's arrival plus the
-insertion of the partition's slow view, which the flow takes as the
-midpoint of the view's rising ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk_core``. Top run 18 read 239.3 ps from the
-view of partition run 12. The views of partition run 13 give the figures
-below, and the midpoint at SS is 239.9 ps.
+Sign-off of top run 23 puts the skew of the top's tree at 70.7 ps at SS and
+its clock slew at 55.2 ps at TT (limit 60 ps). On sign-off's database and
+parasitics of top run 23, the arms reach the partition clock pins at
+253.9 ps (``u_part3``) to 276.1 ps (``u_part1``) at SS and at 191.5 to
+211.8 ps at FF. These are counted as sign-off counts its sink arrivals, as
+the mean of the early and the late arrival with the derates. The two pins
+on the west arm (``u_part0`` and ``u_part1``) are reached about 20 ps later
+than the two on the east arm. The top balances its own sinks to the
+partition pin's arrival plus the insertion of the partition's slow view,
+which the flow takes as the midpoint of the view's rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk_core``. Top run
+23 read 213.6 ps from the view of partition run 16, whose figures are given
+below.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - ``clk_core`` of ``ifu_part``, partition run 13
+   * - ``clk_core`` of ``ifu_part``, partition run 16
      - SS
      - TT
      - FF
    * - ``min_clock_tree_path``, rising, in the Liberty view
-     - 210.0 ps
-     - 168.6 ps
-     - 145.5 ps
+     - 190.5 ps
+     - 153.4 ps
+     - 134.7 ps
    * - ``max_clock_tree_path``, rising, in the Liberty view
-     - 269.8 ps
-     - 216.0 ps
-     - 188.9 ps
+     - 236.7 ps
+     - 195.4 ps
+     - 175.4 ps
    * - mean arrival at the registers, sign-off
-     - 276.5 ps
-     - 213.7 ps
-     - 182.1 ps
+     - 260.3 ps
+     - 201.5 ps
+     - 172.1 ps
 
-Sign-off of partition run 13 puts the skew of its tree at 45.0 ps and its
-clock slew at 28.0 ps, both at SS.
+Sign-off of partition run 16 puts the skew of its tree at 27.3 ps, the
+largest over the corners (at FF), and its clock slew at 28.1 ps at TT.
 
 ``make check-clock`` measures the ``clk_core`` arrival flat, with the
 partitions' netlists in the top and the extracted parasitics of both levels,
@@ -359,24 +364,23 @@ at SS with the 5% late derate.
    * - flat figure at SS
      - value
      - run
-   * - earliest sink (``u_icache.g_park[2].u_park.entry_addr[77]``, a park
-       queue register of the cache)
-     - 492.4 ps
-     - partition run 13v, top run 21f
+   * - earliest sink (``u_icache.g_way[1].g_chunk[1].u_data.u_mem``, the
+       clock pin of a data SRAM of the cache)
+     - 468.7 ps
+     - partition run 16, top run 23
    * - latest sink, the insertion delay
-       (``u_part1/u_align/g_wave[3].g_line[0].line[93]``, an align register
-       of a partition whose clock pin the ECO round delayed by one stage),
-       limit 600 ps
-     - 583.0 ps
-     - partition run 13v, top run 21f
+       (``u_ring.status_shadow_bad_picks[12]``, a status register of the
+       ring node), limit 600 ps
+     - 549.0 ps
+     - partition run 16, top run 23
    * - skew over every core register and SRAM clock pin, limit 100 ps
-     - 90.7 ps
-     - partition run 13v, top run 21f
+     - 80.3 ps
+     - partition run 16, top run 23
 
-The insertion delay and the skew meet their limits (partition run 12 with
-top run 18: 97.9 ps and 576.2 ps). Sign-off holds the registers on port
-paths within 58.8 ps of their mean arrival. They lie within 20.8 ps in
-partition run 13 and within 34.1 ps in top run 21f, both at SS.
+The insertion delay and the skew meet their limits (partition run 13v with
+top run 21f: 583.0 ps and 90.7 ps). Sign-off holds the registers on port
+paths within 58.8 ps of their mean arrival. They lie within 11.3 ps in
+partition run 16 and within 36.2 ps in top run 23, both at SS.
 
 Resets
 ------
@@ -503,15 +507,15 @@ The block has 36 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
    * - ``[8n+7:8n]``
      - ``u_part<n>``, ``clk_core``
      - 1,181 (seven chains) and 1,180 (one)
-     - partition run 13
+     - partition run 16
    * - ``[34:32]``
      - top, ``clk_core``
      - 1,452, 1,453 and 1,453
-     - top run 18
+     - top run 23
    * - ``[35]``
      - top ring node, ``clk_ring``
      - 308
-     - top run 18
+     - top run 23
 
 In scan shift both clocks run at 10 ns with ``scan_en`` high, and the scan
 ports have a quarter of the period of their chain's clock as budget. The
@@ -528,20 +532,20 @@ inversion.
 gates are open in shift. Inside each partition it is distributed by a buffer
 tree with its root at the pin, built so that each enable pin sees under
 150 ps of slew at SS with placement parasitics. After routing, the worst
-slew of partition run 13 at SS is at such an enable pin (the SE pin of a
-line clock gate), 291.7 ps against the 320 ps limit. Sign-off holds
-``scan_en`` at 0 in functional mode and at 1 in shift, so no path from
-``scan_en`` is timed in either mode. The chip must change ``scan_en`` only
-while the clocks run at the shift period or are stopped.
+slew of partition run 16 at SS is at such an enable pin (the SE pin of the
+scan flop ``u_wave_state/g_wave[8].fetch_register[8]``), 304.7 ps against
+the 320 ps limit. Sign-off holds ``scan_en`` at 0 in functional mode and at
+1 in shift, so no path from ``scan_en`` is timed in either mode. The chip
+must change ``scan_en`` only while the clocks run at the shift period or are
+stopped.
 
 The shift simulation through every chain of the partition
 (``make scan-sim-part``) passed on the final netlist and chain file of
-partition run 13, with 8 chains and 9,447 flops in 1,437 shift cycles. The
-unit's simulation (``make scan-sim-top``) passed on top run 18 with
-partition run 12, with 36 chains and 42,454 flops in 1,709 shift cycles.
-Sign-off
-found no port that meets logic without a buffer in partition run 13, and
-the check is not among the open misses of top run 18.
+partition run 16, with 8 chains and 9,447 flops in 1,437 shift cycles. The
+unit's simulation (``make scan-sim-top``) passed on top run 23 with
+partition run 16, with 36 chains and 42,454 flops in 1,709 shift cycles.
+Sign-off found no port that meets logic without a buffer, in partition
+run 16 or in top run 23.
 
 Power
 -----
@@ -561,13 +565,13 @@ The block has one supply net (``VDD``) and one ground net (``VSS``).
      - 56 straps for each net, 2.0 um wide, over the whole height, VDD
        centred at x = 4.166 + 8.334i um and VSS at x = 8.333 + 8.334i um
        (i = 0 to 55)
-     - top run 18
+     - top run 23
    * - ``ifu_part``
      - M6
      - 24 straps for each net, 0.288 um wide, x = 0.864 to 108.0 um,
        5.376 um apart, the first VSS strap centred at y = 1.744 um and each
        VDD strap 0.384 um above its VSS strap
-     - partition run 13
+     - partition run 16
 
 Sign-off takes the chip's bumps as the sources, each rail's bumps 50 um
 apart on M9. VDD bumps are at (12.5 + 50i, 25 + 50j) um and VSS bumps at
@@ -600,27 +604,27 @@ SS.
    * - ``ifu_part``
      - 1%
      - 6.3 mV
-     - VDD, 0.97% (6.1 mV)
+     - VDD, 0.73% (4.6 mV)
      - VSS, 0.64% (4.1 mV)
-     - partition run 13
+     - partition run 16
    * - ``ifu``
      - 2%
      - 12.6 mV
      - VSS, 1.65% (10.4 mV)
-     - VDD, 1.36% (8.6 mV)
-     - top run 18
+     - VDD, 1.40% (8.8 mV)
+     - top run 23
 
 Both levels meet their shares. The partition's worst VDD point is a hold
 buffer near its north-east corner. Its analysis feeds the 24 M6 pin straps
-of each net as ideal supplies. The top's analysis of top run 18 ran with
-the views of partition run 12.
+of each net as ideal supplies. The top's analysis of top run 23 ran with
+the views of partition run 16.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off computes power at SS from the activity of the bench's workload run
 (``+test=workload``), in which all four partitions pick on cache hits. In
-partition run 13 the activity is counted from 1,253 to 3,369.8 ns of the run
+partition run 16 the activity is counted from 1,253 to 3,369.8 ns of the run
 (2,116.8 ns).
 
 .. list-table::
@@ -634,15 +638,15 @@ partition run 13 the activity is counted from 1,253 to 3,369.8 ns of the run
    * - one partition
      - 44.0 mW
      - SS
-     - partition run 13
+     - partition run 16
    * - the unit, four partitions and the top
-     - 225.3 mW
+     - 225.5 mW
      - SS
-     - top run 18, with partition run 12's views
+     - top run 23, with partition run 16's views
    * - throughput of the workload
      - 3.996 ops per cycle at 4.774 fetched bytes per op
      - RTL simulation
-     - sign-off of partition run 13
+     - sign-off of partition run 16
 
 The SRAMs' power is only what their Liberty views and the macro figures of
 the plan (Static IR drop) state, and the activity comes from a simulation
@@ -671,20 +675,21 @@ lookup and the cache's fill write.
 
 The partition's views (``ifu_part_slow.lib``, ``ifu_part_typ.lib``,
 ``ifu_part_fast.lib``) are timing models that ``make part-abstract`` wrote
-from the final database of partition run 13 and its SPEF, with propagated
+from the final database of partition run 16 and its SPEF, with propagated
 clocks and an undriven ``clk_core``, one corner in each session. They rest on
 the SRAM views above. The timing model that OpenROAD writes leaves the
 derates out of each input's setup and hold value (partition run 12, fast
 view: 117.3 ps of hold at ``fill_ret_data[86]``, where the partition's own
 session times 129.3 ps and flat timing 129.5 ps), so each value is raised by
 what the derates cost on that pin in the session that wrote it (from commit
-7c36f48; partition run 13's views written again as run 13v: at most 27.5 ps
-of hold and 39.5 ps of setup at SS, ``runs/part-13v-view-derates.rst``). The
-chip's own timing on these views therefore carries the block's derates; its
-own derates apply to the views' delay arcs as usual. Top run 18 was built on the views of partition run 12.
-The top's own LEF and Liberty views were written from top run 18 (see
-Hand-off). The paths between the levels are also timed flat, from the
-netlists and SPEF of both levels, by ``make check-flat-timing``.
+7c36f48). In the views of partition run 16 this raises 1,380 check values on
+345 pins, by at most 26.5 ps of hold and 48.7 ps of setup at SS. The chip's
+own timing on these views therefore carries the block's derates, and its own
+derates apply to the views' delay arcs as usual. Top run 23 was built on the
+views of partition run 16, and the top's own LEF and Liberty views were
+written from top run 23 (see Hand-off). The paths between the levels are
+also timed flat, from the netlists and SPEF of both levels, by
+``make check-flat-timing``.
 
 Sign-off of each level, functional mode (an estimate wherever the path
 passes an SRAM):
@@ -694,27 +699,26 @@ passes an SRAM):
    :widths: 20 40 40
 
    * - check
-     - ``ifu_part``, partition run 13
-     - ``ifu``, top run 21f on partition run 13v's views
+     - ``ifu_part``, partition run 16
+     - ``ifu``, top run 23 on partition run 16's views
    * - setup at SS
-     - +6.1 ps for outputs (``rst_core_n`` to ``simd_op_avail``), registers
-       not recorded (+14.9 ps in partition run 12)
-     - -18.3 ps on 5 endpoints: a fill-line path into two data SRAMs'
-       ``ce_in`` (-18.3 and -7.2 ps), ``simd_op_ready`` into ``u_part0``,
-       ``u_part3`` and ``u_part2`` (-13.9, -5.8 and -2.9 ps)
+     - +4.1 ps (``u_align/select[4]`` to ``u_align/g_wave[0].current``),
+       outputs +5.9 ps (``rst_core_n`` to ``simd_op_avail[1]``)
+     - +11.5 ps (``simd2_op_ready`` into ``u_part2``)
    * - hold at SS and TT
-     - +28.4 ps and +13.5 ps
-     - met
+     - +24.9 ps and +13.6 ps
+     - +28.0 ps and +15.2 ps
    * - hold at FF
-     - +4.4 ps (``simd_op_ready`` into the op queue)
-     - +2.3 ps
+     - +4.2 ps (``u_op_queue/tail[13]`` to the low queue SRAM's
+       ``waddr_in[1]``)
+     - -1.5 ps on 2 endpoints (``simd1_op_ready`` into ``u_part1``)
    * - slew at SS
-     - met, worst 291.7 ps against 320 ps
-     - met, worst 273.2 ps
+     - met, worst 304.7 ps against 320 ps
+     - met, worst 286.2 ps
 
-In shift mode partition run 13 meets setup and hold at every corner (hold
-+5.1 ps at FF). Top run 21f meets setup and hold in shift mode at every
-corner.
+In shift mode partition run 16 meets setup and hold at every corner (hold
++4.2 ps at FF). Top run 23 meets setup in shift mode at every corner and
+misses hold at FF by 1.5 ps on the same two endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -723,22 +727,27 @@ corner.
    * - flat timing
      - worst slack
      - run
-   * - setup at SS, functional mode (7 endpoints: the two ``ce_in`` paths
-       and five ``simd0_op_ready`` paths into ``u_part0``)
-     - -18.3 ps
-     - partition run 13v, top run 21f
-   * - hold at FF, functional and shift modes
-     - +5.1 ps
-     - partition run 13v, top run 21f
+   * - setup at SS, functional mode (``u_align/select[4]`` to
+       ``u_align/g_wave[0].current``, inside a partition)
+     - +4.1 ps
+     - partition run 16, top run 23
+   * - hold at FF, functional and shift modes (``simd_live_q[2]`` to
+       ``simd2_live``)
+     - +1.3 ps
+     - partition run 16, top run 23
 
-The SIMD inputs read worse on the views than flat (top run 21: -24.4 ps on
-the views, -1.7 ps flat): sign-off counts the input budget from the mean of
-the top's own registers, 8.3 ps later than the unit's mean, and the view's
-setup value lies about 14 ps above the flat one
-(``runs/top-21-view-derates.rst``). Before the views carried the derates,
-the return buses into the partitions held 6 to 12 ps better on the views
-than flat (partition run 12 with top run 18: +3.1 ps on the views, -3.3 ps
-flat).
+The SIMD inputs read worse on the views than flat. In top run 23 the two
+``simd1_op_ready`` endpoints miss hold at FF by 1.5 ps on the views, where
+flat timing finds no hold path below +1.3 ps. These inputs reach the
+partition pins from the top's ports with no register between, and the
+partition's fast view asks 84.9 ps of hold at that pin. In top run 21 the
+same inputs missed setup by 24.4 ps on the views and by 1.7 ps flat, because
+sign-off counts the input budget from the mean of the top's own registers,
+8.3 ps later than the unit's mean in that run, and the view's setup value
+lay about 14 ps above the flat one (as recorded for top runs 20 and 21).
+Before the views carried the derates, the return buses into the partitions
+held 6 to 12 ps better on the views than flat (partition run 12 with top
+run 18: +3.1 ps on the views, -3.3 ps flat).
 
 Hand-off
 --------
@@ -749,10 +758,10 @@ is missing or empty. The partition's GDS, LEF and Liberty are copied after
 the same checksum test that the top's flow makes, because they are the views
 that the top was built and signed off on.
 
-``make handoff`` and ``make check-handoff`` ran on partition run 13v and
-top run 21f, which was built on partition run 13v's views, and wrote all 22
-views (build/handoff-21f). Top run 21f is not signed off, so these views
-are not a release.
+``make handoff`` and ``make check-handoff`` ran on partition run 16 and top
+run 23 from commit 602bbe6 and wrote all 22 views. The partition's GDS, LEF
+and Liberty views carry the checksums of those that top run 23 was built
+on. Top run 23 is not signed off, so these views are not a release.
 
 =========================  ======================================  ======================================
 view                       ``ifu_part/``                           ``ifu/``
@@ -773,12 +782,12 @@ derates, as described under Timing views and constraints; at the top, the
 two reset inputs, whose only paths are under path exceptions, keep the
 values as the timing model wrote them. The kit has one set of extraction
 rules, so the three SPEF files of a level are one extraction. The top's
-Liberty views of top run 18 give a ``max_clock_tree_path`` below the
-``min_clock_tree_path`` at TT and FF (221.0 ps against 337.6 ps for
-``clk_core`` at TT), which appears to be the arrival at a partition's clock
-pin without the partition's own tree. Its setup, hold and clock-to-output
-arcs are not affected. The SRAMs
-are empty cells in the GDS, because the kit's SRAM models have no layout.
+Liberty views of top run 23 give a ``max_clock_tree_path`` below the
+``min_clock_tree_path`` at TT and FF (227.4 ps against 329.2 ps for
+``clk_core`` at TT, rising), which appears to be the arrival at a
+partition's clock pin without the partition's own tree. Its setup, hold and
+clock-to-output arcs are not affected. The SRAMs are empty cells in the GDS,
+because the kit's SRAM models have no layout.
 
 The written shift-mode SDC holds ``scan_en`` at 1 by case analysis. OpenSTA
 then passes no rising edge through a clock gate, so a plain timing session
@@ -796,18 +805,16 @@ Known limitations
 - The outline is 1.943:1 rather than 2:1. The partition height, the band and
   the SRAM row fix the height, and the partition is narrower than the
   planned 112.32 um.
-- Top run 18 has five pins over the slew limit at SS in both modes (worst
-  376.3 ps), on nets that its ECO round buffered or routed again. Its
-  sign-off also fails the level check, because partition run 12 under it is
-  not signed off.
-- Measured flat with partition run 12, top run 18 misses setup at SS by
-  0.7 ps on one endpoint and hold at FF by 3.3 ps on 18 endpoints. Neither
-  the flat timing nor the flat clock check has been run with partition
-  run 13.
+- Sign-off of top run 23 misses hold at FF by 1.5 ps on two endpoints
+  (``simd1_op_ready`` into ``u_part1``) in both modes, on the partition's
+  views. Measured flat with partition run 16, top run 23 meets setup and
+  hold in both modes (worst +4.1 ps of setup at SS and +1.3 ps of hold at
+  FF).
 - The rule report finds clock trunk segments off their layers beyond the
-  1.0 um pin-access reach, 635 in partition run 13 and 531 in top run 18,
-  after three attempts. The detailed router takes M4 between tree buffers
-  that stand side by side. No listed cell lacks its padding in either run.
+  1.0 um pin-access reach, 580 on 62 nets in partition run 16 and 559 on
+  49 nets in top run 23, after three attempts. The detailed router takes M4
+  between tree buffers that stand side by side. No listed cell lacks its
+  padding in either run.
 - Sign-off's DRC deck runs on a sample of windows. It passed on 36 of the
-  partition's 143 windows in partition run 13 and on 240 of the die's 1,200
-  windows in top run 18, in a sign-off run of its own.
+  partition's 143 windows in partition run 16 and on 240 of the die's 1,200
+  windows in top run 23.
