@@ -9,17 +9,16 @@ register ring node. Ports and their behaviour are specified in the
 "Interface" document. Floorplan, clocking and budgets are derived in the
 "Instruction fetch and decode unit: plan" document, called the plan below.
 
-The block is not signed off. The partition of record is partition run 16
-(commit e090f9f, signed off from 251f1ef), which passes sign-off
-(``SIGNOFF PASS ifu_part``). The top of record is top run 23, built on
-partition run 16's views with four ECO rounds. Commit 251f1ef ran it to
-the end of its third round, and c32c240 ran the fourth round and the GDS.
-It was signed off from 602bbe6. Its sign-off passes setup, clocks, IR
-drop, DRC, LVS and the level check, and misses hold at FF by 1.5 ps on two
-endpoints (``simd1_op_ready`` into ``u_part1``), which flat timing of the
-same databases meets. That miss stands in ``signoff/pending``, so the
-verdict is ``SIGNOFF OPEN ifu`` and not a pass. Figures that neither run
-recorded keep their older run.
+Both levels pass sign-off (``SIGNOFF PASS ifu_part`` and ``SIGNOFF PASS
+ifu``) on the databases of one ``make signoff`` from a fresh clone at
+commit 3fe0bab, partition run 17 and top run 24, signed off from e059560.
+Partition run 17 gives the same sign-off figures as partition run 16.
+Top run 24 repeats top run 23 up to its ECO round, whose figures before the
+round are the same, and differs from it by that round, which delays the
+SIMD inputs at the partition pins. Figures named after partition run 16 or
+top run 23 come from those runs, and the slack and rule report figures
+come from runs 17 and 24. The rule report still finds clock trunk segments
+off their layers (see Known limitations).
 
 Each measured figure below names the run that gave it. A figure that no
 later run recorded keeps its older run and is marked as such. Each open miss
@@ -699,26 +698,26 @@ passes an SRAM):
    :widths: 20 40 40
 
    * - check
-     - ``ifu_part``, partition run 16
-     - ``ifu``, top run 23 on partition run 16's views
+     - ``ifu_part``, partition run 17
+     - ``ifu``, top run 24 on partition run 17's views
    * - setup at SS
      - +4.1 ps (``u_align/select[4]`` to ``u_align/g_wave[0].current``),
        outputs +5.9 ps (``rst_core_n`` to ``simd_op_avail[1]``)
-     - +11.5 ps (``simd2_op_ready`` into ``u_part2``)
+     - +5.8 ps (``simd0_op_ready`` into ``u_part0``)
    * - hold at SS and TT
      - +24.9 ps and +13.6 ps
-     - +28.0 ps and +15.2 ps
+     - +22.2 ps and +12.6 ps
    * - hold at FF
      - +4.2 ps (``u_op_queue/tail[13]`` to the low queue SRAM's
        ``waddr_in[1]``)
-     - -1.5 ps on 2 endpoints (``simd1_op_ready`` into ``u_part1``)
+     - +1.4 ps (``simd1_op_ready`` into ``u_part1``)
    * - slew at SS
      - met, worst 304.7 ps against 320 ps
-     - met, worst 286.2 ps
+     - met, worst 286.2 ps (top run 23)
 
-In shift mode partition run 16 meets setup and hold at every corner (hold
-+4.2 ps at FF). Top run 23 meets setup in shift mode at every corner and
-misses hold at FF by 1.5 ps on the same two endpoints.
+In shift mode partition run 17 meets setup and hold at every corner (hold
++4.2 ps at FF), and so does top run 24 (hold +1.4 ps at FF on the same
+endpoint).
 
 .. list-table::
    :header-rows: 1
@@ -730,15 +729,17 @@ misses hold at FF by 1.5 ps on the same two endpoints.
    * - setup at SS, functional mode (``u_align/select[4]`` to
        ``u_align/g_wave[0].current``, inside a partition)
      - +4.1 ps
-     - partition run 16, top run 23
-   * - hold at FF, functional and shift modes (``simd_live_q[2]`` to
-       ``simd2_live``)
-     - +1.3 ps
-     - partition run 16, top run 23
+     - partition run 17, top run 24
+   * - hold at FF, functional and shift modes
+     - +0.5 ps (+1.3 ps in partition run 16 with top run 23, ``simd_live_q[2]``
+       to ``simd2_live``)
+     - partition run 17, top run 24
 
-The SIMD inputs read worse on the views than flat. In top run 23 the two
-``simd1_op_ready`` endpoints miss hold at FF by 1.5 ps on the views, where
-flat timing finds no hold path below +1.3 ps. These inputs reach the
+The SIMD inputs can read worse on the views than flat. In top run 23 the two
+``simd1_op_ready`` endpoints missed hold at FF by 1.5 ps on the views, where
+flat timing found no hold path below +1.3 ps. Top run 24's ECO round gives
+these pins their delay at the partition pins with a cell chosen to keep
+5 ps of setup, and meets hold there by 1.4 ps. These inputs reach the
 partition pins from the top's ports with no register between, and the
 partition's fast view asks 84.9 ps of hold at that pin. In top run 21 the
 same inputs missed setup by 24.4 ps on the views and by 1.7 ps flat, because
@@ -805,14 +806,12 @@ Known limitations
 - The outline is 1.943:1 rather than 2:1. The partition height, the band and
   the SRAM row fix the height, and the partition is narrower than the
   planned 112.32 um.
-- Sign-off of top run 23 misses hold at FF by 1.5 ps on two endpoints
-  (``simd1_op_ready`` into ``u_part1``) in both modes, on the partition's
-  views. Measured flat with partition run 16, top run 23 meets setup and
-  hold in both modes (worst +4.1 ps of setup at SS and +1.3 ps of hold at
-  FF).
+- The top's margins on the SIMD inputs into the partitions are small:
+  +5.8 ps of setup at SS and +1.4 ps of hold at FF in top run 24. Flat
+  timing with partition run 17 reads +4.1 ps of setup and +0.5 ps of hold.
 - The rule report finds clock trunk segments off their layers beyond the
-  1.0 um pin-access reach, 580 on 62 nets in partition run 16 and 559 on
-  49 nets in top run 23, after three attempts. The detailed router takes M4
+  1.0 um pin-access reach, 580 on 62 nets in partition run 17 and 497 on
+  37 nets in top run 24, after three attempts. The detailed router takes M4
   between tree buffers that stand side by side. No listed cell lacks its
   padding in either run.
 - Sign-off's DRC deck runs on a sample of windows. It passed on 36 of the

@@ -54,3 +54,5 @@ top-22-new-build,synthesis to detailed routing on partition run 14's views; ECO 
 part-16-short-skew-stage,"synthesis to GDS with the ECO round (a short useful-skew stage where a full one has no room), views and sign-off: SIGNOFF PASS ifu_part (28 passed)",4.1,0,4.2,0,0 router,6400,e090f9f (sign-off from 251f1ef),2026-12-22
 top-23-eco-rounds,"synthesis to GDS on partition run 16's views with four ECO rounds (the fourth delays the SIMD inputs at the partition pins); sign-off: hold -1.5 ps at FF on 2 endpoints, setup +11.5 ps, clock slew 55.2 ps, drc and lvs pass",11.5,0,-1.5,0,0 router,3977,251f1ef (round 4 and GDS c32c240),2026-12-22
 top-24x-port-hold-kept,"one ECO round on top run 23 after its third round: port-hold buffers keep 5 ps of setup (a list of faster cells) and are held through repair; sign-off slack group only: setup +5.7 ps, hold +2.1 ps",5.7,,2.1,0,0 router,,3fe0bab (round before commit; database of 251f1ef),2026-12-23
+part-17-clean,"make signoff from a fresh clone (c89a937 for the partition, 3fe0bab for the rest): synthesis to GDS, views, sign-off: SIGNOFF PASS ifu_part (29 passed with the lock, from e059560); figures equal partition run 16's",4.1,0,4.2,0,0 router,6400,3fe0bab (sign-off from e059560),2026-12-23
+top-24-clean,"make signoff from a fresh clone: synthesis to GDS on partition run 17's views with one ECO round (port-hold buffers that keep 5 ps of setup); SIGNOFF PASS ifu (30 passed, from e059560); own checks pass but the rule report's trunk segments (580 and 497)",5.8,0,1.4,0,0 router,3974,3fe0bab (sign-off from e059560),2026-12-23

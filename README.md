@@ -10,55 +10,54 @@ cache, refill arbiter, four 256-bit return buses, register ring node). The
 specification is in `doc/`: the plan, the interface, the instruction set, the
 cache protocol, the design review table and the integration notes.
 
-![the routed top, run 23](runs/ifu-6_final.png)
+![the routed top, run 24](runs/ifu-6_final.png)
 
-The routed top (top run 23): the four partitions in blue, the cache's SRAM
+The routed top (top run 24): the four partitions in blue, the cache's SRAM
 row in grey, the top's own cells in green, its clock trunk in red and its
-leaf nets in amber. The routed partition (run 16) is in
+leaf nets in amber. The routed partition (run 17) is in
 `runs/ifu_part-6_final.png`.
 
-The design is **not signed off**. Both levels are routed to GDS, and every
-sign-off miss stands in `signoff/pending` with its figure and cause. The
-partition of record, partition run 16, is signed off: `SIGNOFF PASS
-ifu_part` (28 checks pass). The top of record is top run 23, built on
-partition run 16's views with four ECO rounds. Its sign-off passes setup,
-clocks, IR drop, LVS, DRC and levels, and misses hold at FF by 1.5 ps on two
-endpoints (`simd1_op_ready` into `u_part1`), which flat timing of the same
-databases meets (+1.3 ps); that miss stands in `signoff/pending`, so the
-verdict is `SIGNOFF OPEN ifu` (28 checks pass), not a pass.
+Both levels are signed off by `signoff`: `SIGNOFF PASS ifu_part` (29
+checks pass) and `SIGNOFF PASS ifu` (30 checks pass), with the lock
+compared. The databases come from one `make signoff` in a fresh clone
+(partition run 17 and top run 24, commit 3fe0bab, eight threads); the
+passes are from e059560, which only removed the top's stale hold row from
+`signoff/pending` and recorded the run's figures (`runs/top-24-clean-signoff.rst`).
+One of the project's own checks still misses: the rule report counts clock
+trunk segments off their layers at both levels (580 and 497), which stands
+in `signoff/pending` after three attempts. Every other own check, the scan
+and reset simulations and the hand-off views pass on the same databases.
 
 ## Targets and results
 
 Timing figures are sign-off's, at SS (0.63 V, 100 C), TT and FF with 5% OCV
 (10% on the typical-only SRAM views), on extracted parasitics of the final
-layout. Partition figures are from partition run 16
-(`runs/part-16-short-skew-stage.rst`, commit e090f9f, signed off from
-251f1ef), top figures from top run 23 (`runs/top-23-eco-rounds.rst`:
-commit 251f1ef to its third ECO round, the fourth round and GDS from
-c32c240, on partition run 16's views; signed off with drc from 251f1ef and
-again from 602bbe6), unless the row says otherwise. The own checks ran
-from 251f1ef on both databases.
+layout. Partition figures are from partition run 17 and top figures from
+top run 24, both from the clean `make signoff` at 3fe0bab and signed off
+from e059560 (`runs/top-24-clean-signoff.rst`); partition run 17's figures
+equal partition run 16's (`runs/part-16-short-skew-stage.rst`). The own
+checks ran in the same `make signoff`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, partition | 850 MHz (1,176 ps) at SS | met at every corner: +4.1 ps at SS on `u_align/select[4]` to `g_wave[0].current` (run 14: -0.5 ps; run 13: +6.1 ps) | partition run 16 |
-| hold, partition | met at every corner | met at every corner: +4.2 ps at FF | partition run 16 |
-| core clock, top | as above | met at every corner: +11.5 ps at SS on `simd2_op_ready` into `u_part2` (top run 21f: -18.3 ps on 5 endpoints) | top run 23 |
-| hold, top | met at every corner | missed at FF by 1.5 ps on 2 endpoints, `simd1_op_ready` into `u_part1`, in both modes (flat timing: +1.3 ps); met at SS and TT | top run 23 |
+| core clock, partition | 850 MHz (1,176 ps) at SS | met at every corner: +4.1 ps at SS on `u_align/select[4]` to `g_wave[0].current` (run 14: -0.5 ps; run 13: +6.1 ps) | partition run 17 |
+| hold, partition | met at every corner | met at every corner: +4.2 ps at FF | partition run 17 |
+| core clock, top | as above | met at every corner: +5.8 ps at SS on `simd0_op_ready` into `u_part0` (top run 23: +11.5 ps; top run 21f: -18.3 ps on 5 endpoints) | top run 24 |
+| hold, top | met at every corner | met at every corner: +1.4 ps at FF on `simd1_op_ready` into `u_part1`, both modes (top run 23: -1.5 ps) | top run 24 |
 | throughput on cache hits | 4 ops per cycle (goal at least 3.96) | 3.996 | bench `+test=workload`, both levels |
 | fetched bytes per op | at most 8 for 4 ops per cycle | 4.77 in the workload mix | bench `+test=workload` |
-| wave slots | 12 to 16 | 12 | partition run 16 |
-| partition starting utilization | 48% | 47.9% (108.864 x 129.6 um, core margin in x 16 sites) | `make check-utilization`, partition run 16 |
+| wave slots | 12 to 16 | 12 | partition run 17 |
+| partition starting utilization | 48% | 47.9% (108.864 x 129.6 um, core margin in x 16 sites) | `make check-utilization`, partition run 17 |
 | die outline | about 2:1, partitions in a row | 470.016 x 241.92 um (1.943:1) | `make check-floorplan-top` |
-| skew and insertion, core domain | 100 ps and 600 ps flat | 80.3 ps and 549.0 ps at SS with the late derate: met (partition run 13v with top run 21f: 90.7 ps and 583.0 ps) | `make check-clock`, partition run 16 with top run 23 |
-| routing, DRC, LVS | clean | partition run 16: router 0, deck passes, LVS passes; top run 23: router 0, deck passes (in the sign-off run, 1,495 s), LVS passes | sign-off |
-| static IR drop | 1% partition, 2% top | partition 0.73% (VDD; VSS 0.64%): met; top 1.65% (VSS; VDD 1.40%) at SS: met | sign-off's ir, partition run 16, top run 23 |
-| power | reported | partition 44.0 mW at SS on the bench's workload (run 16), unit 225.5 mW (top run 23) | sign-off's power |
-| flat timing across the levels | setup and hold met | met: setup +4.1 ps at SS, hold +1.3 ps at FF, in both modes (partition run 13v with top run 21f: setup -18.3 ps) | `make check-flat-timing`, partition run 16 with top run 23 |
-| rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 580 on 62 nets (partition run 16; 635 in run 13) and 559 on 49 nets (top run 23; 351 in top run 21f), after three attempts; listed cells unpadded: 0 at both levels: missed | `make check-rules`, partition run 16 with top run 23 |
-| scan | every chain shifts | partition: 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes; unit: 36 chains, 42,454 flops in 1,709 shift cycles: passes | `make scan-sim-part` and `make scan-sim-top`, partition run 16 with top run 23 |
-| line and branch coverage | 90% | 100% of lines at both levels; 99.5% of branches (partition run 16) and 99.7% (top run 23) | sign-off's coverage |
-| mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 at both levels | sign-off's mutants (partition run 16, top run 23) |
+| skew and insertion, core domain | 100 ps and 600 ps flat | 79.8 ps and 548.1 ps at SS with the late derate: met (partition run 16 with top run 23: 80.3 ps and 549.0 ps) | `make check-clock`, partition run 17 with top run 24 |
+| routing, DRC, LVS | clean | partition run 17: router 0, deck passes, LVS passes; top run 24: router 0, deck passes (1,142 s), LVS passes | sign-off |
+| static IR drop | 1% partition, 2% top | partition 0.73%: met; top 1.65% at SS: met | sign-off's ir, partition run 17, top run 24 |
+| power | reported | partition 44.0 mW at SS on the bench's workload (run 17), unit 225.5 mW (top run 24) | sign-off's power |
+| flat timing across the levels | setup and hold met | met: setup +4.1 ps at SS, hold +0.5 ps at FF, in both modes (partition run 16 with top run 23: hold +1.3 ps) | `make check-flat-timing`, partition run 17 with top run 24 |
+| rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 580 on 62 nets (partition run 17; 635 in run 13) and 497 on 37 nets (top run 24; 559 in top run 23), after three attempts; listed cells unpadded: 0 at both levels: missed | `make check-rules`, partition run 17 with top run 24 |
+| scan | every chain shifts | partition: 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes; unit: 36 chains, 42,454 flops in 1,709 shift cycles: passes | `make scan-sim-part` and `make scan-sim-top`, partition run 17 with top run 24 |
+| line and branch coverage | 90% | 100% of lines at both levels; 99.5% of branches (partition) and 99.7% (top) | sign-off's coverage, partition run 17, top run 24 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 at both levels | sign-off's mutants, partition run 17, top run 24 |
 
 ## Tools
 
@@ -107,47 +106,40 @@ reference model.
 
 ## Open
 
-Every sign-off miss stands in `signoff/pending` with its figure. The main
-ones, and what the next pass changes:
+Every miss stands in `signoff/pending` with its figure and cause:
 
-- Top hold at FF (top run 23): -1.5 ps on two endpoints, `simd1_op_ready`
-  into `u_part1`, in both modes. The SIMD inputs reach the partition pins
-  from the top's ports with no register between, and the partition's view
-  asks 85 ps of hold there. Three ECO rounds of repair_timing added no
-  buffer on that pin (-10.2 ps by the round's figures); the fourth round
-  delays these inputs at the partition pins while their setup stays above
-  20 ps (c32c240) and left two pins where one more buffer would cross that
-  floor. Flat timing of the same databases meets hold at +1.3 ps. Next: a
-  round with a lower floor on these pins, since their setup at SS is
-  +11.5 ps.
-- Clock trunk segments off their layers (rule report): 580 in partition
-  run 16 and 559 in top run 23, after three attempts (the third, trunk nets
-  routed alone behind fences, left 184 to 275 in trial 12t): the detailed
-  router takes M4 between tree buffers that stand side by side. Wide trunk
-  nets (`TRUNK_NDR_LAYERS`) left rect-only shapes on M5 in a trial and are
-  off until a trial on M6 and M7 routes clean.
-- `make signoff` has not run from a clean checkout in one pass. Each run
-  was built stage by stage from a copy of the tree named in its record; top
-  run 23's fourth round and GDS came from a later commit (c32c240) than its
-  routing (251f1ef), so the clean pass, which would run the port-hold delay
-  from its first round, is still to be made. The build folder was lost with
-  the machine before two sessions; partition run 16 took 90 minutes from
-  synthesis to its views and top run 23 about three hours with four rounds,
-  so one pass with sign-off fits in a session.
+- Clock trunk segments off their layers (rule report, an own check that
+  `signoff` does not make): 580 in partition run 17 and 497 in top run 24,
+  after three attempts (the third, trunk nets routed alone behind fences,
+  left 184 to 275 in trial 12t). The detailed router takes M4 between tree
+  buffers that stand side by side. Wide trunk nets (`TRUNK_NDR_LAYERS`)
+  left rect-only shapes on M5 in a trial and are off until a trial on M6
+  and M7 routes clean. This is the one target of the specification that
+  the release misses.
+- `make signoff` at 3fe0bab ended with exit 1: its top sign-off failed
+  only on the pending row of top run 23's hold miss, which that run no
+  longer had, and its own checks on the rule report above. e059560 removed
+  the row and recorded the figures; sign-off of the same databases then
+  passes at both levels. A `make signoff` at e059560 or later has not run
+  in full; partition run 17 repeated partition run 16's figures exactly,
+  so runs repeat at a fixed commit and thread count.
+- The clone first ran `make build-part` at c89a937 and was then moved to
+  3fe0bab, which changed only the top's ECO round, before `make signoff`
+  went on (in the run record).
+- The top's timing margins are small: setup +5.8 ps at SS and hold
+  +1.4 ps at FF, both on the SIMD inputs into the partitions, which come
+  from the top's ports with no register between. Flat timing reads
+  +0.5 ps of hold at FF.
 - ORFS's make decides by file dates: a tree laid out anew over an old build
   folder starts again from synthesis (seen in top run 23's GDS step, which
   was stopped and finished from the routed database).
-- The sign-off runs of record ran in copies of the tree outside the
-  checkout, where the lock is not compared (`lock` not applicable); the
-  lock was compared in the checkout at c32c240 (`--only lock`, passes at
-  both levels).
-- Local CI (`.ci/run` in a fresh clone, empty HOME) at 602bbe6: 11
-  passed, 0 failed; after it only records and this README changed.
+- Sign-off run in a copy of the tree outside the checkout cannot compare
+  the lock (`lock` not applicable there); the passes of record ran in the
+  checkout, where it passes.
 - Two classes of control-logic mutant survive; the plan explains why
   neither can be seen at a port.
 - SRAM timing rests on the kit's typical-only views, derated 10%.
-- Hand-off: `make handoff check-handoff` wrote all 22 views from partition
-  run 16 and top run 23 (602bbe6); they are not a release, and `v1.0` is
-  not tagged.
+- Hand-off: `make signoff` wrote all 22 views from partition run 17 and
+  top run 24 and checked them (3fe0bab).
 - A change to an SDC restarts ORFS from synthesis (`clock_period.txt`
   follows it).
