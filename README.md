@@ -59,6 +59,24 @@ checks ran in the same `make signoff`.
 | line and branch coverage | 90% | 100% of lines at both levels; 99.5% of branches (partition) and 99.7% (top) | sign-off's coverage, partition run 17, top run 24 |
 | mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 at both levels | sign-off's mutants, partition run 17, top run 24 |
 
+## Release 1.0
+
+Release 1.0 is the unit as chip integration receives it: RTL, constraints,
+the flow that builds both levels, the sign-off configuration and the
+records, tagged `v1.0`. Its databases are partition run 17 and top run 24,
+built by `make signoff` at 3fe0bab; the release commit adds only records
+and documents to it. `signoff run --release` passes at both levels on
+those databases (tree of b0a5899, in the checkout, with the lock):
+`SIGNOFF PASS ifu_part` (29 checks) and `SIGNOFF PASS ifu` (30 checks).
+`make handoff` writes the views for integration (none committed), and
+`doc/integration.rst` holds the integration notes.
+
+One row stands in `signoff/pending`: clock trunk segments off their layers
+beyond the 1.0 um pin-access reach, 580 on 62 nets in the partition and
+497 on 37 nets at the top (the project's rule report, after three
+attempts). The rule report is the one target of the specification that
+1.0 misses.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
