@@ -96,3 +96,10 @@ sim-own-bad``)::
 ``make signoff`` ended with exit 1 and listed ``signoff ifu`` (the stale
 pending row above) and ``own checks`` (the rule report's trunk segments,
 which stand in ``signoff/pending`` after three attempts).
+
+The release bars (``signoff run --release``, in the checkout at the tree of
+b0a5899, on the same databases; build/signoff/ifu_part-rel and
+build/signoff/ifu-rel)::
+
+    SIGNOFF PASS ifu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ifu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
