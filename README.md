@@ -154,6 +154,8 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - Sign-off run in a copy of the tree outside the checkout cannot compare
   the lock (`lock` not applicable there); the passes of record ran in the
   checkout, where it passes.
+- Local CI (`.ci/run` in a fresh clone, empty HOME) at b0a5899: 11
+  passed, 0 failed; after it only records and this README changed.
 - Two classes of control-logic mutant survive; the plan explains why
   neither can be seen at a port.
 - SRAM timing rests on the kit's typical-only views, derated 10%.
