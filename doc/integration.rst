@@ -759,10 +759,11 @@ is missing or empty. The partition's GDS, LEF and Liberty are copied after
 the same checksum test that the top's flow makes, because they are the views
 that the top was built and signed off on.
 
-``make handoff`` and ``make check-handoff`` ran on partition run 16 and top
-run 23 from commit 602bbe6 and wrote all 22 views. The partition's GDS, LEF
-and Liberty views carry the checksums of those that top run 23 was built
-on. Top run 23 is not signed off, so these views are not a release.
+``make signoff`` at commit 3fe0bab ran ``make handoff`` and ``make
+check-handoff`` on partition run 17 and top run 24 and wrote all 22 views,
+the views of release 1.0. The partition's GDS, LEF and Liberty views carry
+the checksums of those that top run 24 was built on. The sizes below are
+those of partition run 16 and top run 23 (commit 602bbe6).
 
 =========================  ======================================  ======================================
 view                       ``ifu_part/``                           ``ifu/``
