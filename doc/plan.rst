@@ -562,6 +562,23 @@ net's global route that lies below the range onto the range's layer of the
 same direction before detailed routing, with a via stack where the run met the
 net's other guides.
 
+The detailed router still hops between the pins of tree buffers that stand
+side by side on M4 (M3 to M5 at the top), because its cost has no layer
+preference. After the ECO rounds, a stage of the flow therefore routes every
+trunk net again whose wiring below the range lies more than 0.9 um from its
+own pins (``make part-trunk``, ``make top-trunk``). In a copy of the
+database, every other signal net is set aside, its wires and vias standing
+as obstructions, and the layers below the range are obstructed except in a
+window of 0.4 um around each pin of the nets being routed. A round takes
+only nets whose windows keep apart, since a net can pass through another
+routed net's window where the two touch, and windows of one net's pins are
+kept 0.1 um apart where the pins allow. The new wires of each net that keeps
+within the reach and has no routing violation are copied into the routed
+database, which keeps every other wire. Each round is a session of its own;
+a net that a round could not keep tries again with a window 0.2 um wider, up
+to 0.8 um, and the stage fails while a net still reaches too far after its
+last round.
+
 Verification and sign-off
 -------------------------
 

@@ -18,7 +18,7 @@ PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) NUM_CORES=$(PART_CORES) \
   DONT_USE_CELLS='$(PART_DONT_USE)'
 
-.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-eco part-eco-rounds part-final part-early \
+.PHONY: part-synth part-floorplan part-gpl part-place part-cts part-grt part-route part-eco part-eco-rounds part-trunk part-final part-early \
   part-abstract check-floorplan-part check-floorplan-bad part-image
 
 part-synth:
@@ -58,6 +58,20 @@ PART_LOGS = $(PART_WORK)/logs/asap7/ifu_part/$(PART_VARIANT)
 
 part-eco-rounds:
 	python3 $(PART_ROOT)/scripts/eco_rounds.py $(PART_LOGS) $(ECO_ROUNDS) -- $(MAKE) --no-print-directory part-eco
+
+# Clock trunk nets that run below their layers away from their pins are
+# routed again alone, in place on the routed database, one session a round,
+# until a round leaves none (its 5_2_trunk.done) or TRUNK_ROUNDS have run. The database
+# as the ECO rounds left it is kept as 5_2_route_before_trunk.odb.
+TRUNK_ROUNDS ?= 16
+part-trunk:
+	cp $(PART_RESULTS)/5_2_route.odb $(PART_RESULTS)/5_2_route_before_trunk.odb
+	rm -f $(PART_WORK)/reports/asap7/ifu_part/$(PART_VARIANT)/5_2_trunk.done
+	for round in $(shell seq $(TRUNK_ROUNDS)); do \
+	  $(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/common/trunk_reroute.py RUN_LOG_NAME_STEM=5_2_trunk_$$round \
+	    TRUNK_REROUTE_ROUND=$$round TRUNK_REROUTE_ROUNDS=$(TRUNK_ROUNDS) || exit 1; \
+	  test -e $(PART_WORK)/reports/asap7/ifu_part/$(PART_VARIANT)/5_2_trunk.done && break; \
+	done
 
 part-final:
 	$(PART_ORFS) $(PART_RESULTS)/6_final.def

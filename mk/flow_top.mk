@@ -30,7 +30,7 @@ top-views-check:
 	  && md5sum --check --quiet ifu_part.views.md5 \
 	  || { echo "The partition's views in $(TOP_PART_VIEWS) are not those of its final database: make part-final part-abstract"; exit 1; }
 
-.PHONY: top-views-check top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-rounds top-final top-early check-floorplan-top \
+.PHONY: top-views-check top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-rounds top-trunk top-final top-early check-floorplan-top \
   top-image
 
 # the netlist only: the database is built by the floorplan, which needs the
@@ -62,6 +62,16 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/ifu/$(TOP_VARIANT)
 
 top-eco-rounds: top-views-check
 	python3 $(TOP_ROOT)/scripts/eco_rounds.py $(TOP_LOGS) $(ECO_ROUNDS) -- $(MAKE) --no-print-directory top-eco
+
+# clock trunk nets routed again alone, as in the partition
+top-trunk: top-views-check
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_before_trunk.odb
+	rm -f $(TOP_WORK)/reports/asap7/ifu/$(TOP_VARIANT)/5_2_trunk.done
+	for round in $(shell seq $(TRUNK_ROUNDS)); do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/trunk_reroute.py RUN_LOG_NAME_STEM=5_2_trunk_$$round \
+	    TRUNK_REROUTE_ROUND=$$round TRUNK_REROUTE_ROUNDS=$(TRUNK_ROUNDS) || exit 1; \
+	  test -e $(TOP_WORK)/reports/asap7/ifu/$(TOP_VARIANT)/5_2_trunk.done && break; \
+	done
 
 # KLayout draws a DEF wire whose last point carries an extension with that
 # extension at its whole end, so such ends are split off before streaming

@@ -15,12 +15,14 @@ build-part:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) part-route PART_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) part-eco-rounds PART_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) part-trunk PART_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) part-final PART_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) part-abstract PART_VIEW_SOURCE=6_final PART_CORES=$(SIGNOFF_JOBS)
 
 build-top: build-part
 	$(MAKE) top-route TOP_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) top-eco-rounds TOP_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) top-trunk TOP_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) top-final TOP_CORES=$(SIGNOFF_JOBS)
 
 signoff-part: build-part
