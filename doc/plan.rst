@@ -576,8 +576,9 @@ kept 0.1 um apart where the pins allow. The new wires of each net that keeps
 within the reach and has no routing violation are copied into the routed
 database, which keeps every other wire. Each round is a session of its own;
 a net that a round could not keep tries again with a window 0.2 um wider, up
-to 0.8 um, and the stage fails while a net still reaches too far after its
-last round.
+to 0.8 um. A net still too far when the stage ends (after 32 rounds, or
+when a round keeps nothing and each net left has had four tries) keeps its
+wires, and the rule report counts it.
 
 Verification and sign-off
 -------------------------

@@ -63,7 +63,7 @@ part-eco-rounds:
 # routed again alone, in place on the routed database, one session a round,
 # until a round leaves none (its 5_2_trunk.done) or TRUNK_ROUNDS have run. The database
 # as the ECO rounds left it is kept as 5_2_route_before_trunk.odb.
-TRUNK_ROUNDS ?= 16
+TRUNK_ROUNDS ?= 32
 part-trunk:
 	cp $(PART_RESULTS)/5_2_route.odb $(PART_RESULTS)/5_2_route_before_trunk.odb
 	rm -f $(PART_WORK)/reports/asap7/ifu_part/$(PART_VARIANT)/5_2_trunk.done

@@ -27,15 +27,17 @@ in the session of the first stopped at 900 violations on M1 (partition run
 until a round leaves no net too far (it writes REPORTS_DIR/5_2_trunk.done),
 up to TRUNK_REROUTE_ROUNDS rounds. A net that a round leaves with a routing
 violation other than spacing to a fence where no set-aside net has metal
-keeps its old wires and tries again in a later round with a wider window;
-the last round fails while a net still reaches too far.
+keeps its old wires and tries again in a later round with a wider window.
+Nets still too far when the stage ends (after its last round, or when a
+round keeps nothing and each net left has had several tries) keep their
+wires; the stage names them, and the rule report counts them.
 
 Environment: TRUNK_REROUTE_IN and TRUNK_REROUTE_OUT (databases; as a stage
 of the flow, RESULTS_DIR/5_2_route.odb for both), TRUNK_CLOCKS,
 TRUNK_LAYERS (lowest and highest trunk layer), TRUNK_PARTITIONS (masters
 whose clock pins end the trunk), TRUNK_REROUTE_REPORTS (folder; REPORTS_DIR),
 TRUNK_REROUTE_THREADS (NUM_CORES), and optionally TRUNK_REROUTE_REACH (um, 0.9),
-TRUNK_REROUTE_WINDOW (um, 0.4), TRUNK_REROUTE_ROUNDS (16),
+TRUNK_REROUTE_WINDOW (um, 0.4), TRUNK_REROUTE_ROUNDS (32),
 TRUNK_REROUTE_END_ITER (10).
 """
 
@@ -92,7 +94,11 @@ def clock_trunk_nets(block, clocks, partitions):
 
 def wire_shapes(wire):
     """Every shape of a wire as (layer, (x0, y0, x1, y1)): segments with their end
-    extensions, each box of each via (cut layers included) and patches."""
+    extensions, each box of each via (cut layers included) and patches.
+
+    The rule report (scripts/rule_report.py) reads wires with a decoder of its
+    own, so that a mistake here can't hide from the check that judges the
+    stage."""
     shapes = []
     decoder = D()
     decoder.begin(wire)
@@ -255,6 +261,7 @@ TRUNK_WINDOW_GAP = 0.1
 TRUNK_WINDOW_KEEP = 0.2
 TRUNK_WINDOW_STEP = 0.2
 TRUNK_WINDOW_MOST = 0.8
+TRUNK_STALL_TRIES = 4
 
 
 def pin_windows(pins, margins, gap, die, keep=0):
@@ -379,7 +386,7 @@ def main():
     threads = int(env("TRUNK_REROUTE_THREADS", os.environ.get("NUM_CORES")))
     reach_um = float(env("TRUNK_REROUTE_REACH", "0.9"))
     window_um = float(env("TRUNK_REROUTE_WINDOW", "0.4"))
-    rounds = int(env("TRUNK_REROUTE_ROUNDS", "16"))
+    rounds = int(env("TRUNK_REROUTE_ROUNDS", "32"))
     end_iter = int(env("TRUNK_REROUTE_END_ITER", "10"))
     os.makedirs(reports, exist_ok=True)
 
@@ -426,6 +433,11 @@ def main():
 
     round_index = int(env("TRUNK_REROUTE_ROUND", "1"))
     die = block.getDieArea()
+    # for a trial: only the nets whose names match this expression
+    only = os.environ.get("TRUNK_REROUTE_ONLY")
+    if only:
+        far = {name: distance for name, distance in far.items() if re.search(only, name)}
+        say(f"trial: only {len(far)} nets matching {only}")
     # A net that a round could not keep, for a violation or for its reach,
     # gets a wider window in the next (TRUNK_WINDOW_STEP a try, up to
     # TRUNK_WINDOW_MOST, which stays inside the reach).
@@ -555,6 +567,9 @@ def main():
         f" {len(fence_only)} more against fences only")
     for text in fence_only:
         say(f"  against fences only: {text}")
+    if os.environ.get("TRUNK_REROUTE_SCRATCH"):
+        odb.write_db(block.getDataBase(), os.environ["TRUNK_REROUTE_SCRATCH"])
+
     # a net with a violation keeps its old wires and tries again
     violated = set()
     for text in real:
@@ -607,12 +622,21 @@ def main():
         copy_wire(net.getWire(), keep_block.findNet(net.getName()), keep_tech, keep_block)
     odb.write_db(keep_db, target)
     say(f"written {target}")
-    waiting = len(far) - len(nets) + len(left)
-    if waiting and round_index >= rounds:
-        names = ", ".join(sorted(set(far) - {net.getName() for net in kept})[:10])
-        raise RuntimeError(f"{waiting} trunk nets still reach farther than {reach_um} um after {rounds} rounds: {names}")
-    if not waiting:
-        open(os.path.join(reports, "5_2_trunk.done"), "w").write(f"round {round_index}\n")
+    # The stage ends when no net is left, after its last round, or when a
+    # round kept nothing and every net left has had TRUNK_STALL_TRIES tries
+    # (top run 24's trial: 6 nets, 5 of them with violations against the M7
+    # supply straps along the south edge, unchanged from its 5th to its 10th
+    # round). Nets left keep their wires, and the rule report counts them.
+    remaining = sorted(set(far) - {net.getName() for net in kept})
+    stalled = remaining and not kept and all(attempts.get(name, 0) >= TRUNK_STALL_TRIES for name in remaining)
+    done = os.path.join(reports, "5_2_trunk.done")
+    if not remaining:
+        open(done, "w").write(f"round {round_index}: every trunk net within the reach\n")
+    elif round_index >= rounds or stalled:
+        why = "stalled" if stalled else f"after its last round ({rounds})"
+        open(done, "w").write(f"round {round_index}: {why}, {len(remaining)} nets left: {' '.join(remaining)}\n")
+        say(f"stage ends {why}: {len(remaining)} trunk nets still reach farther than {reach_um} um"
+            f" and keep their wires: {', '.join(remaining)}")
 
 
 if __name__ == "__main__":
