@@ -812,9 +812,12 @@ Known limitations
   timing with partition run 17 reads +4.1 ps of setup and +0.5 ps of hold.
 - The rule report finds clock trunk segments off their layers beyond the
   1.0 um pin-access reach, 580 on 62 nets in partition run 17 and 497 on
-  37 nets in top run 24, after three attempts. The detailed router takes M4
-  between tree buffers that stand side by side. No listed cell lacks its
-  padding in either run.
+  37 nets in top run 24. The detailed router takes M4 between tree buffers
+  that stand side by side. No listed cell lacks its padding in either run.
+  The trunk stage that followed the release routes these nets again: on
+  partition run 17's database it left none (partition run 18), on top run
+  24's it left 82 on 6 nets (trial 24t). The views of this release are
+  those of runs 17 and 24, built before that stage.
 - Sign-off's DRC deck runs on a sample of windows. It passed on 36 of the
   partition's 143 windows in partition run 16 and on 240 of the die's 1,200
   windows in top run 23.

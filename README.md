@@ -25,8 +25,17 @@ passes are from e059560, which only removed the top's stale hold row from
 `signoff/pending` and recorded the run's figures (`runs/top-24-clean-signoff.rst`).
 One of the project's own checks still misses: the rule report counts clock
 trunk segments off their layers at both levels (580 and 497), which stands
-in `signoff/pending` after three attempts. Every other own check, the scan
-and reset simulations and the hand-off views pass on the same databases.
+in `signoff/pending`. Every other own check, the scan and reset simulations
+and the hand-off views pass on the same databases.
+
+Since 1.0, a trunk stage after the ECO rounds (`make part-trunk`,
+`make top-trunk`, part of `make signoff`) routes each far trunk net again.
+On partition run 17's routed database it left no trunk segment off its
+layers (partition run 18, 0 from 580, `SIGNOFF PASS ifu_part`,
+`runs/part-18-trunk-stage.rst`); on top run 24's it left 82 on 6 nets, from
+497 (trial 24t, `runs/top-24t-trunk-trial.rst`). No top has yet been built
+and signed off on partition run 18's views, so the figures below stay those
+of release 1.0.
 
 ## Targets and results
 
@@ -54,7 +63,7 @@ checks ran in the same `make signoff`.
 | static IR drop | 1% partition, 2% top | partition 0.73%: met; top 1.65% at SS: met | sign-off's ir, partition run 17, top run 24 |
 | power | reported | partition 44.0 mW at SS on the bench's workload (run 17), unit 225.5 mW (top run 24) | sign-off's power |
 | flat timing across the levels | setup and hold met | met: setup +4.1 ps at SS, hold +0.5 ps at FF, in both modes (partition run 16 with top run 23: hold +1.3 ps) | `make check-flat-timing`, partition run 17 with top run 24 |
-| rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 580 on 62 nets (partition run 17; 635 in run 13) and 497 on 37 nets (top run 24; 559 in top run 23), after three attempts; listed cells unpadded: 0 at both levels: missed | `make check-rules`, partition run 17 with top run 24 |
+| rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 580 on 62 nets (partition run 17; 635 in run 13) and 497 on 37 nets (top run 24; 559 in top run 23); listed cells unpadded: 0 at both levels: missed. With the trunk stage: 0 in partition run 18 (2e599db), 82 on 6 nets in top trial 24t | `make check-rules`, partition run 17 with top run 24; `scripts/rule_report.py` on partition run 18 and on trial 24t's database |
 | scan | every chain shifts | partition: 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes; unit: 36 chains, 42,454 flops in 1,709 shift cycles: passes | `make scan-sim-part` and `make scan-sim-top`, partition run 17 with top run 24 |
 | line and branch coverage | 90% | 100% of lines at both levels; 99.5% of branches (partition) and 99.7% (top) | sign-off's coverage, partition run 17, top run 24 |
 | mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 at both levels | sign-off's mutants, partition run 17, top run 24 |
@@ -103,6 +112,7 @@ covered by the project's own scripts, each shown failing on a bad input.
 | `make part-cts`, `make part-grt`, `make part-route`, `make part-final` | the partition through its clock tree, global routing, detailed routing with the ECO round, and GDS |
 | `make part-eco`, `make top-eco` | the ECO round again on a level's routed database; `part-final` or `top-final` then fills and streams from it |
 | `make part-eco-rounds`, `make top-eco-rounds` | further ECO rounds while the last left setup, hold or slew unmet by its own figures, up to `ECO_ROUNDS` (3, the route stage's round included); `make signoff` runs them |
+| `make part-trunk`, `make top-trunk` | after the ECO rounds: every clock trunk net whose wiring below its layers lies more than 0.9 um from its pins is routed again, in rounds of nets whose pin windows keep apart, up to `TRUNK_ROUNDS` (32); the database before it is kept as `5_2_route_before_trunk.odb`; `make signoff` runs them |
 | `make part-abstract` | the partition's LEF and one Liberty view per corner, each in a session of its own, from the routed database and its SPEF |
 | `make top-synth`, `make top-place`, `make top-early` | the top level |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS |
@@ -127,13 +137,24 @@ reference model.
 Every miss stands in `signoff/pending` with its figure and cause:
 
 - Clock trunk segments off their layers (rule report, an own check that
-  `signoff` does not make): 580 in partition run 17 and 497 in top run 24,
-  after three attempts (the third, trunk nets routed alone behind fences,
-  left 184 to 275 in trial 12t). The detailed router takes M4 between tree
-  buffers that stand side by side. Wide trunk nets (`TRUNK_NDR_LAYERS`)
-  left rect-only shapes on M5 in a trial and are off until a trial on M6
-  and M7 routes clean. This is the one target of the specification that
-  the release misses.
+  `signoff` does not make): 580 in partition run 17 and 497 in top run 24.
+  The detailed router takes M4 between tree buffers that stand side by
+  side. The fourth attempt, the trunk stage, brought partition run 18 to 0
+  and top trial 24t to 82 on 6 nets: the top's south trunk nets, whose
+  pins lie under the M7 VSS straps along the south edge, and two icache
+  return-gate clocks, need a change in the top's floorplan or trunk. This
+  is the one target of the specification that is still missed.
+- The trunk stage took 58 minutes at eight threads in the partition (18
+  rounds; the line clocks' leaf buffers stand in columns, so their nets go
+  one or two a round) and 3.5 to 14 minutes of routing a round at the top.
+  It lowered partition run 18's hold margin at FF from 4.2 ps to 0.0 ps (a
+  scan shift step in the align stage); no ECO round runs after it.
+- A work folder copied to another folder depth keeps ORFS's KLayout tech
+  file, whose LEF paths count up from the DEF's folder: the GDS then lost
+  its LEF macros and partition run 18's first sign-off failed LVS. The
+  tech file and GDS were written again (in the run record).
+- Wide trunk nets (`TRUNK_NDR_LAYERS`) left rect-only shapes on M5 in a
+  trial and are off until a trial on M6 and M7 routes clean.
 - `make signoff` at 3fe0bab ended with exit 1: its top sign-off failed
   only on the pending row of top run 23's hold miss, which that run no
   longer had, and its own checks on the rule report above. e059560 removed
