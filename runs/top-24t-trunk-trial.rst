@@ -44,8 +44,23 @@ The six nets left:
 - ``u_icache.g_return[1]`` and ``[2]`` gate clocks: M6 spacing to set-aside
   metal and to VSS beside the clock gates, unchanged through the tries.
 
+Where the south nets' pins lie (a probe of the routed database): the strip
+under the partitions runs from y = 0 to 6.9 um. Its buffers
+``clk_core_south0`` to ``2`` stand at the x of the channels between the
+partitions with their outputs at y = 4.3 to 4.6 um, and the tree buffers
+that they drive have their inputs at y = 1.1 to 1.3 um; the ECO round's
+delay buffer ``clock_delay_510060`` on ``clk_core_trunk_net_south2`` stands
+at y = 4.7 um. Between them the strip carries the VSS and VDD M6 straps
+(y = 3.14 to 3.42 and 3.52 to 3.81 um, over the whole width), with the M6
+to M8 stacks of ``flow/ifu/pdn_stack.tcl`` rising from them on M7 at a
+pitch of 0.512 um. Every net that must cross those straps inside the strip
+got an M7 spacing violation against a supply stub in every try. The trunk's
+buffers in the strip, and the tree that CTS builds below them there, put
+trunk nets where M6-M7 is crowded by supply metal; the strip buffers
+standing above the strip, so that only leaf nets cross the straps, is the
+change to try next. It is not made yet.
+
 The stage now ends when a round keeps nothing and each net left has had
 four tries (2e599db), so on this database it would have stopped with these
-six nets once each had been tried four times. The south trunk's buffers and
-straps, and the return gates' neighbourhood, need a change in the top's
-floorplan or trunk construction, not in the stage.
+six nets once each had been tried four times. The return gates' neighbourhood was
+not examined.
