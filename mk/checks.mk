@@ -70,12 +70,16 @@ check-utilization:
 	$(CHECK_ODB_PYTHON) scripts/check_floorplan.py --odb $(CHECK_PART_ODB) --synth-odb $(CHECK_PART_SYNTH) \
 	  --only utilization
 
+# RULES_RUN names the runs on the reports' first line, for the hand-off copies
+RULES_RUN ?=
+RULES_RUN_ARG = $(if $(RULES_RUN),--run "$(RULES_RUN)")
+
 check-rules:
 	$(CHECK_ODB_PYTHON) scripts/rule_report.py --odb $(CHECK_PART_ODB) --level partition \
-	  --top-odb $(CHECK_TOP_ODB) --report $(CHECKS_OUT)/rules_ifu_part.rpt $(CHECK_RULES_TRIAL); \
+	  --top-odb $(CHECK_TOP_ODB) --report $(CHECKS_OUT)/rules_ifu_part.rpt $(CHECK_RULES_TRIAL) $(RULES_RUN_ARG); \
 	part=$$?; \
 	$(CHECK_ODB_PYTHON) scripts/rule_report.py --odb $(CHECK_TOP_ODB) --level top \
-	  --report $(CHECKS_OUT)/rules_ifu.rpt $(CHECK_RULES_TRIAL); \
+	  --report $(CHECKS_OUT)/rules_ifu.rpt $(CHECK_RULES_TRIAL) $(RULES_RUN_ARG); \
 	top=$$?; \
 	test $$part -eq 0 -a $$top -eq 0
 
