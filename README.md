@@ -34,8 +34,10 @@ On partition run 17's routed database it left no trunk segment off its
 layers (partition run 18, 0 from 580, `SIGNOFF PASS ifu_part`,
 `runs/part-18-trunk-stage.rst`); on top run 24's it left 82 on 6 nets, from
 497 (trial 24t, `runs/top-24t-trunk-trial.rst`). No top has yet been built
-and signed off on partition run 18's views, so the figures below stay those
-of release 1.0.
+and signed off on partition run 18's views: top run 25 on them reached
+detailed routing, and its ECO round then crashed in OpenSTA three times
+(`runs/top-25-eco-crash.rst`). The figures below stay those of release
+1.0.
 
 ## Targets and results
 
@@ -144,6 +146,12 @@ Every miss stands in `signoff/pending` with its figure and cause:
   pins lie under the M7 VSS straps along the south edge, and two icache
   return-gate clocks, need a change in the top's floorplan or trunk. This
   is the one target of the specification that is still missed.
+- Top run 25, on partition run 18's views: the route stage's ECO round
+  crashes in OpenSTA's search (signal 11 in `repair_timing`, after the
+  port-hold passes had taken three buffers out again with `remove_buffers`),
+  with eight threads and with one. Until that is mended no top can be
+  built on the new partition; the setup before the round was -70.6 ps
+  (-34.4 ps in top run 24).
 - The trunk stage took 58 minutes at eight threads in the partition (18
   rounds; the line clocks' leaf buffers stand in columns, so their nets go
   one or two a round) and 3.5 to 14 minutes of routing a round at the top.
