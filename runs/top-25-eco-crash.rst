@@ -2,7 +2,7 @@ Top run 25: the top on partition run 18's views, stopped in its ECO round
 =========================================================================
 
 :stage: top: synthesis to detailed routing on partition run 18's views,
-        then the route stage's ECO round three times
+        then the route stage's ECO round four times
 :commit: 2e599db's flow in /var/cache/walensee-ifu/run25/src (tree of
          3fe0bab with the trunk stage's files), 8 threads,
          build folder /var/cache/walensee-ifu/run25/src/build/ifu
@@ -25,14 +25,17 @@ minutes. The route stage's ECO round (``flow/common/eco.tcl``) then found::
      4# sta::Search::isEndpoint(sta::Vertex*, sta::SearchPred*, sta::Mode const*) const
      5# sta::RequiredVisitor::visit(sta::Vertex*)
 
-The round was run again twice from the database that it had written before
+The round was run again three times from the database that it had written before
 its edits (``5_2_route_before_eco.odb``) with ``make top-eco``, once at
 eight threads and once with one thread through the repair (a change in the
 run's tree only, taken back since). OpenSTA crashed at the same place each
 time, so the crash does not depend on threads. The round had taken three
 port-hold buffers out again with ``remove_buffers`` (one in top run 24,
-which did not crash); the timing graph that the repair then searches may
-keep an edge of a removed buffer. This was not proven.
+which did not crash). A fourth try took them out with OpenSTA's own network
+edits instead (their loads moved to the input net with ``disconnect_pin``
+and ``connect_pin``, then ``delete_instance`` and ``delete_net``, in the
+run's tree only) and crashed at the same place, so the way they are taken
+out is not the cause. The cause is not found; the change was not kept.
 
 The top's setup before the round (-70.6 ps, against -34.4 ps in top run 24)
 is worse on these views, and the SIMD inputs again have the least room.

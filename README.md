@@ -35,7 +35,7 @@ layers (partition run 18, 0 from 580, `SIGNOFF PASS ifu_part`,
 `runs/part-18-trunk-stage.rst`); on top run 24's it left 82 on 6 nets, from
 497 (trial 24t, `runs/top-24t-trunk-trial.rst`). No top has yet been built
 and signed off on partition run 18's views: top run 25 on them reached
-detailed routing, and its ECO round then crashed in OpenSTA three times
+detailed routing, and its ECO round then crashed in OpenSTA four times
 (`runs/top-25-eco-crash.rst`). The figures below stay those of release
 1.0.
 
@@ -148,8 +148,9 @@ Every miss stands in `signoff/pending` with its figure and cause:
   is the one target of the specification that is still missed.
 - Top run 25, on partition run 18's views: the route stage's ECO round
   crashes in OpenSTA's search (signal 11 in `repair_timing`, after the
-  port-hold passes had taken three buffers out again with `remove_buffers`),
-  with eight threads and with one. Until that is mended no top can be
+  port-hold passes had taken three buffers out again), with eight threads
+  and with one, and with the buffers taken out by OpenSTA's own network
+  edits; the cause is not found. Until that is mended no top can be
   built on the new partition; the setup before the round was -70.6 ps
   (-34.4 ps in top run 24).
 - The trunk stage took 58 minutes at eight threads in the partition (18
