@@ -25,9 +25,9 @@ minutes. The route stage's ECO round (``flow/common/eco.tcl``) then found::
      4# sta::Search::isEndpoint(sta::Vertex*, sta::SearchPred*, sta::Mode const*) const
      5# sta::RequiredVisitor::visit(sta::Vertex*)
 
-The round was run again three times from the database that it had written before
-its edits (``5_2_route_before_eco.odb``) with ``make top-eco``, once at
-eight threads and once with one thread through the repair (a change in the
+The round was run again from the database that it had written before its
+edits (``5_2_route_before_eco.odb``) with ``make top-eco``: once as it is at
+eight threads, and once with one thread through the repair (a change in the
 run's tree only, taken back since). OpenSTA crashed at the same place each
 time, so the crash does not depend on threads. The round had taken three
 port-hold buffers out again with ``remove_buffers`` (one in top run 24,
