@@ -2,7 +2,8 @@ Top run 25: the top on partition run 18's views, stopped in its ECO round
 =========================================================================
 
 :stage: top: synthesis to detailed routing on partition run 18's views,
-        then the route stage's ECO round four times
+        then the route stage's ECO round, four times with its port-hold step and
+        once without
 :commit: 2e599db's flow in /var/cache/walensee-ifu/run25/src (tree of
          3fe0bab with the trunk stage's files), 8 threads,
          build folder /var/cache/walensee-ifu/run25/src/build/ifu
@@ -36,6 +37,20 @@ edits instead (their loads moved to the input net with ``disconnect_pin``
 and ``connect_pin``, then ``delete_instance`` and ``delete_net``, in the
 run's tree only) and crashed at the same place, so the way they are taken
 out is not the cause. The cause is not found; the change was not kept.
+
+Two more tries narrowed it, both in the run's tree only and taken back:
+
+- The port-hold buffers and their drivers not held (no ``set_dont_touch``)
+  through the repair: the same crash.
+- No port-hold step at all (``make top-eco ECO_PORT_HOLD_INPUTS=``): the
+  repair ran through (24 setup endpoints, 102 hold buffers, 702 endpoints
+  with hold misses found, some left) and the round went on to route 1,215
+  nets; it was stopped there, since without the port-hold buffers the SIMD
+  inputs keep their hold misses.
+
+So the crash follows from the port-hold step's edits (``insert_buffer``,
+``replace_cell`` and the removals) on this database, though neither the
+holding nor the way of removal is the cause.
 
 The top's setup before the round (-70.6 ps, against -34.4 ps in top run 24)
 is worse on these views, and the SIMD inputs again have the least room.
