@@ -26,10 +26,15 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 if { $mode eq "func" } {
   # functional mode holds the scan enable off
   set_case_analysis 0 [get_ports scan_en]
-} elseif { $mode eq "shift" } {
-  # shift mode holds the scan enable on, so every flop shifts
-  set_case_analysis 1 [get_ports scan_en]
 }
+# Shift mode leaves the scan enable free and times it as an input at a
+# quarter of the shift period, like the scan data. Held at 1, it would hold
+# the SE pin of every clock gate at 1 too, and the timer then drops the gate's
+# only rising clock arc, so no register behind a gate would be clocked and the
+# flop after each of them in a chain would be an unconstrained endpoint. Free,
+# every register is clocked, scan_en is timed to every SE pin of the flops and
+# the gates, and the flops' SI and D inputs are both timed at the shift
+# period, which also covers a capture cycle at that period.
 
 # on-chip variation; the fakeregfiles have a typical view only and take 10%
 set_timing_derate -early 0.95

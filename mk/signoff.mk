@@ -4,6 +4,11 @@
 # misses a check still lets the rest run, and the target fails at the end
 # if anything did.
 SIGNOFF_JOBS ?= 8
+# The trunk stage is left out of this run unless rounds are given
+# (SIGNOFF_TRUNK_ROUNDS=32): at the top it left 82 segments on 6 nets in its
+# trial, and the top's ECO round crashed on the partition's views written
+# after it (top run 25), so the release pair is built without it.
+SIGNOFF_TRUNK_ROUNDS ?= 0
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 
 .PHONY: signoff build-part build-top signoff-part signoff-top own-checks handoff-views
@@ -15,14 +20,14 @@ build-part:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) part-route PART_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) part-eco-rounds PART_CORES=$(SIGNOFF_JOBS)
-	$(MAKE) part-trunk PART_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) part-trunk PART_CORES=$(SIGNOFF_JOBS) TRUNK_ROUNDS=$(SIGNOFF_TRUNK_ROUNDS)
 	$(MAKE) part-final PART_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) part-abstract PART_VIEW_SOURCE=6_final PART_CORES=$(SIGNOFF_JOBS)
 
 build-top: build-part
 	$(MAKE) top-route TOP_CORES=$(SIGNOFF_JOBS)
 	$(MAKE) top-eco-rounds TOP_CORES=$(SIGNOFF_JOBS)
-	$(MAKE) top-trunk TOP_CORES=$(SIGNOFF_JOBS)
+	$(MAKE) top-trunk TOP_CORES=$(SIGNOFF_JOBS) TRUNK_ROUNDS=$(SIGNOFF_TRUNK_ROUNDS)
 	$(MAKE) top-final TOP_CORES=$(SIGNOFF_JOBS)
 
 signoff-part: build-part

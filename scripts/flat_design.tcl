@@ -40,46 +40,9 @@ read_parasitics $parts
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
 
-# Shift mode holds scan_en at 1, and once a clock gate's SE or ENA is 1, sta
-# drops the gate's CLK to GCLK arc that has no when condition, which is its
-# only rising arc. No gated register would then be clocked, and the SDC would
-# pick its port reference register without them. Before the SDC is read, the
-# gates' SE pins are therefore set to don't care and the other leaves of the
-# scan_en tree to the shift value. The port is freed afterwards, so the gates'
-# SE pins are timed from it at its shift budget.
-set scan_enable_held 0
-set scan_enable_gates 0
-if { $mode eq "shift" } {
-  set nets [list [get_nets scan_en] 1]
-  while { [llength $nets] } {
-    set next {}
-    foreach {net value} $nets {
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        if { [get_property $pin is_hierarchical] } {
-          lappend next [get_nets [get_full_name $pin]] $value
-          continue
-        }
-        set inst [get_cells -of_objects $pin]
-        if { [get_property $inst is_buffer] || [get_property $inst is_inverter] } {
-          set output [get_pins -of_objects $inst -filter "direction == output"]
-          lappend next [get_nets -of_objects $output] \
-            [expr { [get_property $inst is_inverter] ? 1 - $value : $value }]
-        } elseif { [get_property $inst is_clock_gate] } {
-          set_logic_dc $pin
-          incr scan_enable_gates
-        } else {
-          set_case_analysis $value $pin
-          incr scan_enable_held
-        }
-      }
-    }
-    set nets $next
-  }
-}
+# The SDC's shift mode leaves scan_en free, so every clock gate passes the
+# clock and the enable is timed to every SE pin, as in sign-off.
 source $root/constraints/ifu.sdc
-if { $mode eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
-}
 
 # the partition's SRAMs, as its own constraints derate them
 set regfiles [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]

@@ -9,7 +9,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-FIGURES = ["partitions", "unannotated", "scan_enable_leaves", "unconstrained_endpoints",
+FIGURES = ["partitions", "unannotated", "unconstrained_endpoints",
            "max_wns_ps", "max_tns_ps", "max_failing_endpoints",
            "min_wns_ps", "min_tns_ps", "min_failing_endpoints"]
 
@@ -377,18 +377,12 @@ def main():
                     say(f"{mode:6s} {corner:7s} no figures {'':55s} {elapsed:6.0f}")
                     continue
                 value = {name: float(figures[name][0]) for name in FIGURES
-                         if name not in ("partitions", "scan_enable_leaves")}
+                         if name != "partitions"}
                 results.append((mode, corner, value))
                 say(f"{mode:6s} {corner:7s} {value['max_wns_ps']:10.1f} {value['max_tns_ps']:11.1f}"
                     f" {int(value['max_failing_endpoints']):6d} {value['min_wns_ps']:9.1f}"
                     f" {value['min_tns_ps']:10.1f} {int(value['min_failing_endpoints']):6d}"
                     f" {len(unconstrained):6d} {elapsed:6.0f}")
-                if mode == "shift":
-                    held, gates = (int(word) for word in figures["scan_enable_leaves"][:2])
-                    notes.append(f"shift {corner}: scan_en held at 1 on {held} pins, its {gates}"
-                                 " clock gate pins left free")
-                    if held == 0:
-                        failures.append(f"shift {corner}: scan_en holds no pin")
                 unlisted = [name for name in unconstrained if name not in allowed]
                 if unlisted:
                     listing = os.path.join(args.out, f"{mode}_{corner}.figures.unconstrained")

@@ -5,7 +5,6 @@ source [file dirname [file normalize [info script]]]/flat_design.tcl
 set figures [open $::env(FLAT_FIGURES) w]
 puts $figures "FIGURE partitions [llength $parts] [join $parts ,]"
 puts $figures "FIGURE unannotated [llength $unannotated] [join [lrange $unannotated 0 4] ,]"
-puts $figures "FIGURE scan_enable_leaves $scan_enable_held $scan_enable_gates"
 
 # endpoints that no clock or constraint reaches
 set listing $::env(FLAT_FIGURES).unconstrained
