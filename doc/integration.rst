@@ -276,7 +276,8 @@ clock pins. A tap buffer beside the centre buffer, on the same input, feeds
 the cache SRAMs, the top's registers and the middle branch down to the
 strip. The core registers and SRAM clock pins of both levels are balanced to
 one target latency. ``clk_ring`` reaches only the ring node at the west end
-of the band. It must run for the core to leave reset.
+of the band. Its power-up order is given in the "Interface" document
+(Resets).
 
 Clock latency
 ~~~~~~~~~~~~~

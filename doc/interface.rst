@@ -134,8 +134,9 @@ the next instruction whether the branch was taken or not. A redirect also
 starts a wave: after reset every wave is idle until its first redirect.
 
 - A redirect of a wave that is stopped at a branch, whose PC equals the
-  address after the branch, resumes decoding when every op of the wave,
-  the branch included, has been picked. The window and the fetched lines are
+  address after the branch, resumes decoding if every op of the wave, the
+  branch included, was accepted before the redirect's cycle, as it is once
+  the SIMD has received the branch op. The window and the fetched lines are
   kept.
 - Any other redirect sets the wave's PC, drops every op of the wave that is
   queued and not yet picked, discards its fetched lines, and fetches from the
@@ -185,9 +186,11 @@ most four requests are outstanding, that is sent and not fully returned.
 
 ``l2_ret_valid``, ``l2_ret_ready`` and ``l2_ret_data`` form a valid/ready
 channel. Each request is answered by two beats, bytes 0 to 31 of the line
-first, and returns come in request order. L2 may leave idle cycles between
+first, with byte ``i`` of a beat on ``l2_ret_data[8i+7:8i]``, and returns
+come in request order. L2 may leave idle cycles between
 beats and between returns. ``l2_ret_ready`` can stay low between two beats
-while the unit writes a completed line into the cache.
+while the unit writes a completed line into the cache. It is high in every
+other cycle in which ``l2_live`` is high.
 
 ``l2_live`` is driven directly by a register, with no logic after it. It falls
 at edge ``E3`` of a core reset and rises in the first live cycle (Resets).
@@ -226,10 +229,10 @@ Registers
 
 The configuration registers are held in the ring clock domain. A write
 reaches the core at most 6 ring cycles and 4 core cycles after the frame
-leaves the node (35 ns at the nominal clocks), and about 9 ns later when no
-copy is in flight. Status is read from a snapshot that the core refreshes
-every 6 ring cycles, so a read is answered in the same frame and shows a state
-at most 9 ring cycles old.
+leaves the node (35 ns at the nominal clocks), and about 9 ns after the
+frame leaves the node when no copy is in flight. Status is read from a snapshot that the core refreshes
+every 6 ring cycles, so a read is answered in the same frame and shows a state at most 9 ring cycles old. These bounds hold at the rated
+clocks, ``clk_core`` at 850 MHz and ``clk_ring`` at 200 MHz.
 
 =======  ======================  ====  =============  =======================================
 address  name                    type  reset          bits
@@ -263,8 +266,9 @@ lookups are held and the waves marked at most two core cycles later than a
 configuration write in the same place would reach the core, that is at most 6
 ring cycles and 6 core cycles after the frame leaves the node. Two writes
 carry two requests, however close together. Requests are carried at least 6
-ring cycles apart, up to 15 can wait, and further ones merge with the last
-waiting one.
+ring cycles apart, and each waiting one holds the lookups and marks the waves
+at most 6 ring cycles and 6 core cycles after the one before it. Up to 15 can
+wait, and further ones merge with the last waiting one.
 
 Resets
 ------
@@ -276,7 +280,9 @@ after its pin changes. The core reset passes through one more register
 partitions), which drives the reset of the whole core, so it acts three edges of ``clk_core``
 after its pin changes. A pin that changes within the setup window of the
 first edge can act one edge later. Every other flip-flop is reset
-synchronously.
+synchronously. At power-up, ``clk_ring`` must run and ``rst_ring_n`` must
+stay low across at least four of its rising edges before ``rst_core_n`` first
+rises.
 
 Each live output has its own register, which is loaded from the
 synchronizer at the same edge as the core's reset register. ``l2_live`` is
@@ -295,9 +301,12 @@ request handshake and return beat is ignored. L2 must drop every request
 accepted at ``E3`` or before and return nothing more for them, which it can
 take from ``l2_live``.
 
-Let the pin rise between edges ``F0`` and ``F1``. The core leaves reset at
-edge ``F3``, takes its whole configuration from the ring domain and then goes
-live. The first live cycle is the first cycle in which ``l2_live`` is high.
+Let the pin rise between edges ``F0`` and ``F1``. The pin must stay low
+across at least three rising edges of ``clk_core`` (``F0`` no earlier than
+``E3``). The core leaves reset at edge ``F3``, takes its whole configuration
+from the ring domain and then goes live. The first live cycle comes at most 6
+ring cycles and 4 core cycles after ``F3``, or after the synchronized ring
+reset is released if the ring domain is then in reset. The first live cycle is the first cycle in which ``l2_live`` is high.
 ``l2_ret_ready`` is high in that cycle, and ``simd<n>_live`` rises in it for
 every enabled partition. A redirect in that cycle is accepted and one in the
 cycle before it is ignored. No pick can be accepted in either cycle, because
@@ -317,12 +326,13 @@ Ring reset
 Let ``rst_ring_n`` fall between edges ``R0`` and ``R1`` of ``clk_ring``. From
 edge ``R2`` on, ``ring_out_valid`` is low and frames at ``ring_in`` are dropped.
 The configuration registers return to their reset values, and the core keeps
-running on the configuration it last received until the ring domain has left
-reset and sent its reset values. The first frame accepted after the ring reset
+running on the configuration it last received until the ring domain has left reset and sent its reset values, which
+reach the core at most 6 ring cycles and 4 core cycles after the synchronized
+ring reset is released. The first frame accepted after the ring reset
 is the one in the first cycle after the synchronized ring reset is
 released, two edges after the pin rises. Commands waiting in the ring domain
-are lost, and the status registers read 0 until the first snapshot after the
-reset.
+are lost, and the status registers read 0 until the first snapshot
+after the reset, which is taken at most 9 ring cycles after that release.
 
 A ring reset alone never invalidates the cache, never marks a wave and never
 gives the core a mix of two copies. A copy that is on its way to the core when
@@ -347,6 +357,10 @@ the copy's request, unless that is the first copy after a core reset. A later
 write cannot merge a command away, and the handshake's reset state carries
 none, so a ring reset cannot create one. Status crosses the other way with a
 handshake of its own.
+
+``clk_ring`` may stop and start again while the core runs. The core keeps the
+configuration it last received, and the ring-cycle bounds count edges of
+``clk_ring``.
 
 Meeting requests
 ----------------

@@ -26,6 +26,7 @@ The length in dwords is ``1 + opcode[7] + (b == 0xFF)``, so it follows from
 dword 0 alone. When ``opcode[7]`` is set, dword 1 is the immediate. When ``b``
 is 0xFF, the last dword of the instruction is a 32-bit literal. An
 instruction can start at any dword and can cross a 32-byte line boundary.
+Code must not run past the top of the 48-bit address space.
 
 Opcode map
 ----------
