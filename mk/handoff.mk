@@ -87,3 +87,41 @@ check-handoff:
 	done; \
 	if test $$status -eq 0; then echo "hand-off complete: $(words $(HANDOFF_FILES)) views in $(HANDOFF_PATH)"; fi; \
 	exit $$status
+
+# Shift mode as a chip team reads it: each level's written shift-mode SDC on
+# its netlist and parasitics in a plain timing session, at SS and FF
+# (scripts/shift_report.tcl). The bad case holds scan_en at 1 again, as the
+# SDC did before, and must fail on the gated registers.
+SHIFT_OUT = $(HANDOFF_PATH)/shift
+SHIFT_PART_LIBS = $(call handoff_cells,$(1)) $(HANDOFF_PART_SRAMS)
+SHIFT_TOP_LIBS = $(call handoff_cells,$(1)) $(HANDOFF_TOP_SRAMS) $(HANDOFF_PATH)/ifu_part/ifu_part_$(2).lib
+# level, corner, libraries, SDC, report
+shift_session = SHIFT_LIBS="$(3)" SHIFT_NETLIST=$(HANDOFF_PATH)/$(1)/$(1).v SHIFT_DESIGN=$(1) \
+  SHIFT_SPEF=$(HANDOFF_PATH)/$(1)/$(1)_$(2).spef SHIFT_SDC=$(4) SHIFT_REPORT=$(5) \
+  sta -no_init -exit $(HANDOFF_ROOT)/scripts/shift_report.tcl > $(5).log 2>&1
+
+.PHONY: check-shift check-shift-bad
+
+check-shift:
+	mkdir -p $(SHIFT_OUT)
+	@status=0; \
+	$(call shift_session,ifu_part,slow,$(call SHIFT_PART_LIBS,SS),$(HANDOFF_PATH)/ifu_part/ifu_part_shift.sdc,$(SHIFT_OUT)/ifu_part_slow.rpt) || status=1; \
+	$(call shift_session,ifu_part,fast,$(call SHIFT_PART_LIBS,FF),$(HANDOFF_PATH)/ifu_part/ifu_part_shift.sdc,$(SHIFT_OUT)/ifu_part_fast.rpt) || status=1; \
+	$(call shift_session,ifu,slow,$(call SHIFT_TOP_LIBS,SS,slow),$(HANDOFF_PATH)/ifu/ifu_shift.sdc,$(SHIFT_OUT)/ifu_slow.rpt) || status=1; \
+	$(call shift_session,ifu,fast,$(call SHIFT_TOP_LIBS,FF,fast),$(HANDOFF_PATH)/ifu/ifu_shift.sdc,$(SHIFT_OUT)/ifu_fast.rpt) || status=1; \
+	for report in ifu_part_slow ifu_part_fast ifu_slow ifu_fast; do \
+	  echo "$$report: $$(tail -n 1 $(SHIFT_OUT)/$$report.rpt.log)"; \
+	done; \
+	exit $$status
+
+check-shift-bad:
+	mkdir -p $(SHIFT_OUT)/bad
+	{ cat $(HANDOFF_PATH)/ifu_part/ifu_part_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
+	  > $(SHIFT_OUT)/bad/ifu_part_shift_held.sdc
+	@if $(call shift_session,ifu_part,fast,$(call SHIFT_PART_LIBS,FF),$(SHIFT_OUT)/bad/ifu_part_shift_held.sdc,$(SHIFT_OUT)/bad/ifu_part_fast.rpt); then \
+	  echo "check-shift: passed a bad input"; exit 1; \
+	elif ! grep -q 'FAIL .*registers behind a clock gate have no timed' $(SHIFT_OUT)/bad/ifu_part_fast.rpt; then \
+	  echo "check-shift: failed, but not on the gated registers"; cat $(SHIFT_OUT)/bad/ifu_part_fast.rpt.log; exit 1; \
+	else \
+	  echo "check-shift: fails as it must: $$(grep -m1 'FAIL .*registers behind' $(SHIFT_OUT)/bad/ifu_part_fast.rpt)"; \
+	fi

@@ -40,4 +40,4 @@ own-checks: build-top signoff-top
 	$(MAKE) -k check-own sims check-own-bad sim-own-bad || echo "own checks" >> $(SIGNOFF_FAILED)
 
 handoff-views: build-top signoff-top
-	$(MAKE) handoff check-handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff check-handoff check-shift check-shift-bad || echo "hand-off views" >> $(SIGNOFF_FAILED)
