@@ -26,11 +26,11 @@ ifu_part,cell_area_um2,6399.6
 ifu_part,core_area_um2,13653.4
 ifu_part,die_area_um2,14108.8
 ifu_part,excepted_endpoints,0
-ifu_part,exceptions,2
+ifu_part,exceptions,1
 ifu_part,hold_slack_ns,0.004166
 ifu_part,period_ns,1.176
 ifu_part,power_mw,44.0263
 ifu_part,setup_slack_ns,0.004135
 ifu_part,synth_cells,31272
-ifu_part,timed_endpoints,39336
+ifu_part,timed_endpoints,48834
 ifu_part,wire_length_um,283273
