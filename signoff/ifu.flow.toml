@@ -47,7 +47,7 @@ lib = { slow = "$part/ifu_part_slow.lib", typical = "$part/ifu_part_typ.lib", fa
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_ring_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pins, each taken by the two-flop ifu_reset_sync of its own clock"
 
 # ring node handshakes: request and acknowledge levels through ifu_sync. An
@@ -57,7 +57,7 @@ reason = "asynchronous reset pins, each taken by the two-flop ifu_reset_sync of 
 scheme = "synchroniser"
 from = ["u_ring.config_request", "u_ring.u_config_request_sync.q", "u_ring.status_request",
         "u_ring.u_status_request_sync.q", "u_ring.cfg_loaded"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "single-bit handshake levels between clk_ring and clk_core, each into the first stage of an ifu_sync"
 
 # configuration and status copies, held while the handshake carries them
@@ -66,7 +66,7 @@ scheme = "qualified"
 from = ["u_ring.config_shadow_depth", "u_ring.config_shadow_enable", "u_ring.config_shadow_command",
         "u_ring.status_shadow_ops", "u_ring.status_shadow_bad_picks", "u_ring.status_shadow_misses",
         "u_ring.status_shadow_live", "u_ring.status_shadow_busy"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "held copies, loaded on the far side only while the synchronized request or acknowledge is high"
 
 [[inserted]]
@@ -178,7 +178,7 @@ VSS = [
 # Live outputs: each SIMD reads its bit with the ops, at the op budget.
 [[timing.port]]
 name = ["simd*_live"]
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.765]
 
 # Requests are whole 64-byte lines (interface, L2 ports).
