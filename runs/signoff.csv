@@ -7,15 +7,15 @@ ifu,bench_window_start_ns,1253
 ifu,cell_area_um2,3973.53
 ifu,core_area_um2,112173
 ifu,die_area_um2,113706
-ifu,excepted_endpoints,960
-ifu,exceptions,10
+ifu,excepted_endpoints,1576
+ifu,exceptions,9
 ifu,hold_slack_ns,0.00142
 ifu,max_delays_ns,16.176
 ifu,period_ns,1.176
 ifu,power_mw,225.515
 ifu,setup_slack_ns,0.005771
 ifu,synth_cells,22401
-ifu,timed_endpoints,25242
+ifu,timed_endpoints,29919
 ifu,wire_length_um,453587
 ifu_part,bench_bytes_per_op,4.774
 ifu_part,bench_cycles,3379
