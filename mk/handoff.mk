@@ -98,6 +98,7 @@ SHIFT_TOP_LIBS = $(call handoff_cells,$(1)) $(HANDOFF_TOP_SRAMS) $(HANDOFF_PATH)
 # level, corner, libraries, SDC, report
 shift_session = SHIFT_LIBS="$(3)" SHIFT_NETLIST=$(HANDOFF_PATH)/$(1)/$(1).v SHIFT_DESIGN=$(1) \
   SHIFT_SPEF=$(HANDOFF_PATH)/$(1)/$(1)_$(2).spef SHIFT_SDC=$(4) SHIFT_REPORT=$(5) \
+  SHIFT_ALLOWED=$(HANDOFF_ROOT)/scripts/flat_timing_unconstrained.txt \
   sta -no_init -exit $(HANDOFF_ROOT)/scripts/shift_report.tcl > $(5).log 2>&1
 
 .PHONY: check-shift check-shift-bad

@@ -5,11 +5,14 @@
 # behind a clock gate, the worst path from scan_en to a scan flop's SE pin and
 # to a clock gate's SE pin, and the unconstrained endpoints, and fails when a
 # gated register's SI pin or an SE pin has no timed path, when no gated
-# register is found, or when an endpoint is unconstrained. Slack itself is
+# register is found, or when an endpoint is unconstrained that the flat
+# timing check does not allow. Slack itself is
 # sign-off's to judge and is only printed here.
 #
 # Environment: SHIFT_LIBS (Liberty files), SHIFT_NETLIST, SHIFT_DESIGN,
-# SHIFT_SPEF, SHIFT_SDC, SHIFT_REPORT (the report's path).
+# SHIFT_SPEF, SHIFT_SDC, SHIFT_REPORT (the report's path), SHIFT_ALLOWED (the
+# flat timing check's list of endpoints that check_setup may call
+# unconstrained).
 
 foreach lib $::env(SHIFT_LIBS) {
   read_liberty $lib
@@ -155,10 +158,44 @@ set text [read $handle]
 close $handle
 set unconstrained 0
 regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> unconstrained
+# The endpoints that the flat timing check allows (its list, with reasons)
+# pass only where a timed path, under their path exception, reaches them.
+set allowed {}
+set handle [open $::env(SHIFT_ALLOWED)]
+foreach line [split [read $handle] "\n"] {
+  if { [string trim $line] ne "" && ![string match "#*" $line] } {
+    lappend allowed [lindex $line 0]
+  }
+}
+close $handle
+set listed {}
+foreach line [split $text "\n"] {
+  if { [regexp {^\s+(\S+)$} $line -> name] } {
+    lappend listed $name
+  }
+}
 say "unconstrained endpoints $unconstrained"
-if { $unconstrained > 0 } {
-  say $text
-  lappend failures "$unconstrained unconstrained endpoints"
+if { [llength $listed] != $unconstrained } {
+  lappend failures "check_setup counted $unconstrained unconstrained endpoints and listed [llength $listed]"
+}
+set refused {}
+foreach name $listed {
+  set pin [get_pins -quiet $name]
+  if { $pin ne "" && [lsearch -exact $allowed $name] >= 0 \
+         && [llength [find_timing_paths -to $pin -path_delay max]] } {
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    say "  $name: allowed (flat timing's list), timed by its path exception,\
+ slack [format %.1f [get_property $path slack]] ps"
+  } else {
+    lappend refused $name
+  }
+}
+if { [llength $refused] } {
+  set handle [open $report_path a]
+  puts $handle "not allowed:\n  [join $refused "\n  "]"
+  close $handle
+  lappend failures "[llength $refused] unconstrained endpoints not allowed,\
+ first [join [lrange $refused 0 4] {, }]"
 }
 
 foreach failure $failures {
