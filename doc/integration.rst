@@ -10,8 +10,13 @@ register ring node. Ports and their behaviour are specified in the
 "Instruction fetch and decode unit: plan" document, called the plan below.
 
 Both levels pass sign-off (``SIGNOFF PASS ifu_part`` and ``SIGNOFF PASS
-ifu``) on the databases of one ``make signoff`` from a fresh clone at
-commit 3fe0bab, partition run 17 and top run 24, signed off from e059560.
+ifu``) in functional and scan shift mode on the databases of one ``make
+signoff`` from a fresh clone at commit 4d5159c, partition run 19 and top
+run 26, signed off from 421112a and 2332a2f. Their layout repeats that of
+partition run 17 and top run 24 (``make signoff`` at commit 3fe0bab,
+release 1.0), and every functional figure is the same; runs 19 and 26
+differ in the shift mode, which now clocks every register behind a clock
+gate.
 Partition run 17 gives the same sign-off figures as partition run 16.
 Top run 24 repeats top run 23 up to its ECO round, whose figures before the
 round are the same, and differs from it by that round, which delays the
@@ -534,10 +539,15 @@ tree with its root at the pin, built so that each enable pin sees under
 150 ps of slew at SS with placement parasitics. After routing, the worst
 slew of partition run 16 at SS is at such an enable pin (the SE pin of the
 scan flop ``u_wave_state/g_wave[8].fetch_register[8]``), 304.7 ps against
-the 320 ps limit. Sign-off holds ``scan_en`` at 0 in functional mode and at
-1 in shift, so no path from ``scan_en`` is timed in either mode. The chip
-must change ``scan_en`` only while the clocks run at the shift period or are
-stopped.
+the 320 ps limit. Sign-off holds ``scan_en`` at 0 in functional mode. In shift mode it leaves
+``scan_en`` free, with a quarter of the shift period as its input budget,
+so every clock gate passes the clock, every register behind a gate is
+timed on D and SI, and ``scan_en`` is timed to every SE pin of the flops
+and the gates at the shift period: at SS the worst is +6,798.9 ps of 9,498
+SE pins in partition run 19 (a clock gate's) and +3,103.2 ps of 4,673 in
+top run 26 (``u_icache.g_return[3].data_q[134]``), and +2,802.8 ps to a
+partition's ``scan_en`` pin. The chip must change ``scan_en`` only while
+the clocks run at the shift period or are stopped.
 
 The shift simulation through every chain of the partition
 (``make scan-sim-part``) passed on the final netlist and chain file of
@@ -698,9 +708,8 @@ passes an SRAM):
    :header-rows: 1
    :widths: 20 40 40
 
-   * - check
-     - ``ifu_part``, partition run 17
-     - ``ifu``, top run 24 on partition run 17's views
+   * - check     - ``ifu_part``, partition run 19 (as run 17)
+     - ``ifu``, top run 26 on partition run 19's views (as top run 24)
    * - setup at SS
      - +4.1 ps (``u_align/select[4]`` to ``u_align/g_wave[0].current``),
        outputs +5.9 ps (``rst_core_n`` to ``simd_op_avail[1]``)
@@ -716,9 +725,18 @@ passes an SRAM):
      - met, worst 304.7 ps against 320 ps
      - met, worst 286.2 ps (top run 23)
 
-In shift mode partition run 17 meets setup and hold at every corner (hold
-+4.2 ps at FF), and so does top run 24 (hold +1.4 ps at FF on the same
-endpoint).
+In shift mode, with every register behind a clock gate clocked,
+partition run 19 meets setup and hold at every corner: setup +4,874.9 ps
+at SS, hold +4.2 ps at FF (the functional mode's endpoint), +24.9 ps at SS
+and +13.6 ps at TT. 7,683 of its 9,447 scan flops sit behind its 51 clock
+gates; the worst hold at the SI pin of one of them is +5.3 ps at FF
+(``u_align/g_wave[3].g_line[0].line[147]``). Top run 26 meets them too:
+setup +2,802.8 ps at SS (``scan_en`` into ``u_part3``), hold +1.4 ps at FF
+on the functional mode's endpoint, +22.2 ps at SS and +12.6 ps at TT; the
+worst hold at the SI pin of a register behind one of its 7 clock gates is
++7.1 ps at FF (``u_icache.g_fill[0].beat_q[85]``). The figures are
+sign-off's (partition from 421112a, top from 2332a2f); the record is
+"Partition run 19 and top run 26" in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -729,12 +747,10 @@ endpoint).
      - run
    * - setup at SS, functional mode (``u_align/select[4]`` to
        ``u_align/g_wave[0].current``, inside a partition)
-     - +4.1 ps
-     - partition run 17, top run 24
+     - +4.1 ps     - partition run 19, top run 26
    * - hold at FF, functional and shift modes
      - +0.5 ps (+1.3 ps in partition run 16 with top run 23, ``simd_live_q[2]``
-       to ``simd2_live``)
-     - partition run 17, top run 24
+       to ``simd2_live``)     - partition run 19, top run 26
 
 The SIMD inputs can read worse on the views than flat. In top run 23 the two
 ``simd1_op_ready`` endpoints missed hold at FF by 1.5 ps on the views, where
@@ -762,8 +778,10 @@ that the top was built and signed off on.
 
 ``make signoff`` at commit 3fe0bab ran ``make handoff`` and ``make
 check-handoff`` on partition run 17 and top run 24 and wrote all 22 views,
-the views of release 1.0. The partition's GDS, LEF and Liberty views carry
-the checksums of those that top run 24 was built on. The sizes below are
+the views of release 1.0. The views of partition run 19 and top run 26
+were written and checked in the same way, with ``make check-shift``, from
+commit 2332a2f and 236c760. The partition's GDS, LEF and Liberty views carry
+the checksums of those that the top was built on. The sizes below are
 those of partition run 16 and top run 23 (commit 602bbe6).
 
 =========================  ======================================  ======================================
@@ -792,11 +810,16 @@ partition's clock pin without the partition's own tree. Its setup, hold and
 clock-to-output arcs are not affected. The SRAMs are empty cells in the GDS,
 because the kit's SRAM models have no layout.
 
-The written shift-mode SDC holds ``scan_en`` at 1 by case analysis. OpenSTA
-then passes no rising edge through a clock gate, so a plain timing session
-leaves every gated register unconstrained in shift. The project's flat timing
-check (``make check-flat-timing``) holds ``scan_en`` at the scan flops
-instead and leaves the gates' enable free. The pin order
+The written shift-mode SDC leaves ``scan_en`` free, as sign-off's shift
+mode does. ``make check-shift`` reads each level's written shift SDC in a
+plain OpenSTA session on the hand-off netlist and SPEF at SS and FF: every
+register behind a clock gate has a timed hold path on SI, every SE pin a
+timed path from ``scan_en``, and no endpoint is unconstrained (the record
+"Partition run 19 and top run 26" gives the paths). Held at 1, as before
+commit 4d5159c, ``scan_en`` would hold every gate's SE pin at 1, OpenSTA
+would then pass no rising edge through the gate, and the registers behind
+it would go untimed; ``make check-shift-bad`` shows the check failing on
+such an SDC. The pin order
 (``flow/pins/ifu_part.pins``, with ``flow/ifu/pins.tcl`` for the top's other
 pins) and the rule report (``make check-rules``) are kept in the repository.
 

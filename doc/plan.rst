@@ -325,6 +325,11 @@ partition, LVT at the top), because each drives a whole leaf tree. Each window
 line register, each wave's PC and fetch address, the instruction register,
 the return stage and each return register has its own gate. The partition has
 51 gates and the top 6 (partition run 4, top run 3), 7 with the return stage.
+Shift-mode timing leaves ``scan_en`` free rather than holding it at 1, since
+OpenSTA passes no rising edge through a gate whose SE is held at 1. The gates
+then pass the clock, and the registers behind them are timed in shift: 7,683
+of the partition's 9,447 scan flops and 1,824 of the top's 4,666 (partition
+run 19, top run 26).
 
 Flops are swapped to ``SDFHx1`` (or its larger variants) and stitched in the
 flow after global placement. The flops of one clock gate, or the free
@@ -578,7 +583,8 @@ database, which keeps every other wire. Each round is a session of its own;
 a net that a round could not keep tries again with a window 0.2 um wider, up
 to 0.8 um. A net still too far when the stage ends (after 32 rounds, or
 when a round keeps nothing and each net left has had four tries) keeps its
-wires, and the rule report counts it.
+wires, and the rule report counts it. ``make signoff`` runs the stage only
+when ``SIGNOFF_TRUNK_ROUNDS`` is given, since at the top it is not finished.
 
 Verification and sign-off
 -------------------------

@@ -59,3 +59,5 @@ top-24-clean,"make signoff from a fresh clone: synthesis to GDS on partition run
 part-18-trunk-stage,"the trunk stage (18 rounds) on partition run 17's routed database, then fill, GDS, views: rule report every rule met (trunk segments 0, from 580); SIGNOFF PASS ifu_part (29 passed with the lock); hold margin at FF 0.0 ps (4.2 in run 17)",4.1,0,0.0,0,0 router,6400,2e599db (stage; tree of 3fe0bab),2026-12-23
 top-24t-trunk-trial,"the trunk stage alone on a copy of top run 24's routed database, 10 rounds: trunk segments 497 on 37 nets down to 82 on 6 (the south trunk under the M7 supply straps, two return-gate clocks); no sign-off",,,,,,,42887d9 to 2e599db (stage),2026-12-23
 top-25-eco-crash,"the top on partition run 18's views: synthesis to detailed routing (42 min), then the route stage's ECO round crashed in OpenSTA's search (signal 11 in repair_timing after the port-hold passes), four times, one with one thread, one with the buffers taken out by OpenSTA's network edits; eco before: setup -70.6 ps, hold -21.5 ps; stopped",-70.6,,-21.5,,,,2e599db (flow; tree of 3fe0bab),2026-12-23
+part-19-shift-mode,"make signoff from a fresh clone at 4d5159c, shift mode with scan_en free: synthesis to GDS, views, sign-off in both modes: SIGNOFF PASS ifu_part (29 passed with the lock, from 421112a); layout and functional figures equal partition run 17's; shift: 7,683 scan flops behind clock gates timed, hold +4.2 ps at FF",4.1,0,4.2,0,0 router,6400,4d5159c (sign-off from 421112a),2026-12-23
+top-26-shift-mode,"make signoff from a fresh clone at 4d5159c on partition run 19's views, shift mode with scan_en free: synthesis to GDS with one ECO round, sign-off in both modes: SIGNOFF PASS ifu (30 passed with the lock, from 2332a2f, after 074a359 named shift in the crossing entries); layout and functional figures equal top run 24's; shift: 1,824 scan flops behind clock gates timed, hold +1.4 ps at FF; make check-shift passes on the written SDCs (236c760); own checks pass but the rule report's trunk segments (580 and 497)",5.8,0,1.4,0,0 router,3974,4d5159c (sign-off from 2332a2f),2026-12-23

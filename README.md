@@ -17,58 +17,61 @@ row in grey, the top's own cells in green, its clock trunk in red and its
 leaf nets in amber. The routed partition (run 17) is in
 `runs/ifu_part-6_final.png`.
 
-Both levels are signed off by `signoff`: `SIGNOFF PASS ifu_part` (29
-checks pass) and `SIGNOFF PASS ifu` (30 checks pass), with the lock
-compared. The databases come from one `make signoff` in a fresh clone
-(partition run 17 and top run 24, commit 3fe0bab, eight threads); the
-passes are from e059560, which only removed the top's stale hold row from
-`signoff/pending` and recorded the run's figures (`runs/top-24-clean-signoff.rst`).
-One of the project's own checks still misses: the rule report counts clock
-trunk segments off their layers at both levels (580 and 497), which stands
-in `signoff/pending`. Every other own check, the scan and reset simulations
-and the hand-off views pass on the same databases.
+Both levels are signed off by `signoff` in functional and scan shift
+mode: `SIGNOFF PASS ifu_part` (29 checks pass) and `SIGNOFF PASS ifu`
+(30 checks pass), with the lock compared. The databases come from one
+`make signoff` in a fresh clone (partition run 19 and top run 26, commit
+4d5159c, eight threads), which repeats the layout of release 1.0
+(partition run 17 and top run 24) with the shift mode mended: it now
+clocks every register behind a clock gate and times `scan_en` to every SE
+pin (`runs/part-19-top-26-shift-mode.rst`). One of the project's own
+checks still misses: the rule report counts clock trunk segments off their
+layers at both levels (580 and 497), which stands in `signoff/pending`.
+Every other own check, the scan and reset simulations and the hand-off
+views pass on the same databases.
 
-Since 1.0, a trunk stage after the ECO rounds (`make part-trunk`,
-`make top-trunk`, part of `make signoff`) routes each far trunk net again.
-On partition run 17's routed database it left no trunk segment off its
-layers (partition run 18, 0 from 580, `SIGNOFF PASS ifu_part`,
-`runs/part-18-trunk-stage.rst`); on top run 24's it left 82 on 6 nets, from
-497 (trial 24t, `runs/top-24t-trunk-trial.rst`). No top has yet been built
-and signed off on partition run 18's views: top run 25 on them reached
-detailed routing, and its ECO round then crashed in OpenSTA four times
-(`runs/top-25-eco-crash.rst`). The figures below stay those of release
-1.0.
+A trunk stage after the ECO rounds (`make part-trunk`, `make top-trunk`)
+routes each far trunk net again. On partition run 17's routed database it
+left no trunk segment off its layers (partition run 18, 0 from 580,
+`SIGNOFF PASS ifu_part`, `runs/part-18-trunk-stage.rst`); on top run 24's
+it left 82 on 6 nets, from 497 (trial 24t, `runs/top-24t-trunk-trial.rst`).
+No top has been built and signed off on partition run 18's views: top run
+25 on them reached detailed routing, and its ECO round then crashed in
+OpenSTA four times (`runs/top-25-eco-crash.rst`). `make signoff`
+therefore runs the stage only when `SIGNOFF_TRUNK_ROUNDS` is given.
 
 ## Targets and results
 
 Timing figures are sign-off's, at SS (0.63 V, 100 C), TT and FF with 5% OCV
 (10% on the typical-only SRAM views), on extracted parasitics of the final
-layout. Partition figures are from partition run 17 and top figures from
-top run 24, both from the clean `make signoff` at 3fe0bab and signed off
-from e059560 (`runs/top-24-clean-signoff.rst`); partition run 17's figures
-equal partition run 16's (`runs/part-16-short-skew-stage.rst`). The own
+layout. Partition figures are from partition run 19 and top figures from
+top run 26, both from the clean `make signoff` at 4d5159c and signed off
+from 421112a and 2332a2f (`runs/part-19-top-26-shift-mode.rst`). Their
+functional figures equal those of partition run 17 and top run 24 (release
+1.0, `runs/top-24-clean-signoff.rst`), whose layout they repeat. The own
 checks ran in the same `make signoff`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, partition | 850 MHz (1,176 ps) at SS | met at every corner: +4.1 ps at SS on `u_align/select[4]` to `g_wave[0].current` (run 14: -0.5 ps; run 13: +6.1 ps) | partition run 17 |
-| hold, partition | met at every corner | met at every corner: +4.2 ps at FF | partition run 17 |
-| core clock, top | as above | met at every corner: +5.8 ps at SS on `simd0_op_ready` into `u_part0` (top run 23: +11.5 ps; top run 21f: -18.3 ps on 5 endpoints) | top run 24 |
-| hold, top | met at every corner | met at every corner: +1.4 ps at FF on `simd1_op_ready` into `u_part1`, both modes (top run 23: -1.5 ps) | top run 24 |
+| core clock, partition | 850 MHz (1,176 ps) at SS | met at every corner: +4.1 ps at SS on `u_align/select[4]` to `g_wave[0].current` (run 14: -0.5 ps; run 13: +6.1 ps) | partition run 19 |
+| hold, partition | met at every corner | met at every corner: +4.2 ps at FF | partition run 19 |
+| core clock, top | as above | met at every corner: +5.8 ps at SS on `simd0_op_ready` into `u_part0` (top run 23: +11.5 ps; top run 21f: -18.3 ps on 5 endpoints) | top run 26 |
+| hold, top | met at every corner | met at every corner: +1.4 ps at FF on `simd1_op_ready` into `u_part1`, both modes (top run 23: -1.5 ps) | top run 26 |
+| scan shift timing | setup and hold met in shift mode, every register timed | met at every corner with `scan_en` free: partition hold +4.2 ps at FF, +5.3 ps at the SI pin of a register behind a clock gate (7,683 of 9,447 scan flops), `scan_en` to 9,498 SE pins +6,798.9 ps at SS; top hold +1.4 ps at FF, +7.1 ps behind a gate (1,824 of 4,666), `scan_en` to 4,673 SE pins +3,103.2 ps; no endpoint unconstrained but the two reset synchronizers' first stages, under their path exceptions | sign-off's shift mode, `make check-shift`, partition run 19, top run 26 |
 | throughput on cache hits | 4 ops per cycle (goal at least 3.96) | 3.996 | bench `+test=workload`, both levels |
 | fetched bytes per op | at most 8 for 4 ops per cycle | 4.77 in the workload mix | bench `+test=workload` |
-| wave slots | 12 to 16 | 12 | partition run 17 |
-| partition starting utilization | 48% | 47.9% (108.864 x 129.6 um, core margin in x 16 sites) | `make check-utilization`, partition run 17 |
+| wave slots | 12 to 16 | 12 | partition run 19 |
+| partition starting utilization | 48% | 47.9% (108.864 x 129.6 um, core margin in x 16 sites) | `make check-utilization`, partition run 19 |
 | die outline | about 2:1, partitions in a row | 470.016 x 241.92 um (1.943:1) | `make check-floorplan-top` |
-| skew and insertion, core domain | 100 ps and 600 ps flat | 79.8 ps and 548.1 ps at SS with the late derate: met (partition run 16 with top run 23: 80.3 ps and 549.0 ps) | `make check-clock`, partition run 17 with top run 24 |
-| routing, DRC, LVS | clean | partition run 17: router 0, deck passes, LVS passes; top run 24: router 0, deck passes (1,142 s), LVS passes | sign-off |
-| static IR drop | 1% partition, 2% top | partition 0.73%: met; top 1.65% at SS: met | sign-off's ir, partition run 17, top run 24 |
-| power | reported | partition 44.0 mW at SS on the bench's workload (run 17), unit 225.5 mW (top run 24) | sign-off's power |
-| flat timing across the levels | setup and hold met | met: setup +4.1 ps at SS, hold +0.5 ps at FF, in both modes (partition run 16 with top run 23: hold +1.3 ps) | `make check-flat-timing`, partition run 17 with top run 24 |
-| rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 580 on 62 nets (partition run 17; 635 in run 13) and 497 on 37 nets (top run 24; 559 in top run 23); listed cells unpadded: 0 at both levels: missed. With the trunk stage: 0 in partition run 18 (2e599db), 82 on 6 nets in top trial 24t | `make check-rules`, partition run 17 with top run 24; `scripts/rule_report.py` on partition run 18 and on trial 24t's database |
-| scan | every chain shifts | partition: 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes; unit: 36 chains, 42,454 flops in 1,709 shift cycles: passes | `make scan-sim-part` and `make scan-sim-top`, partition run 17 with top run 24 |
-| line and branch coverage | 90% | 100% of lines at both levels; 99.5% of branches (partition) and 99.7% (top) | sign-off's coverage, partition run 17, top run 24 |
-| mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 at both levels | sign-off's mutants, partition run 17, top run 24 |
+| skew and insertion, core domain | 100 ps and 600 ps flat | 79.8 ps and 548.1 ps at SS with the late derate: met (partition run 16 with top run 23: 80.3 ps and 549.0 ps) | `make check-clock`, partition run 19 with top run 26 |
+| routing, DRC, LVS | clean | partition run 19: router 0, deck passes, LVS passes; top run 26: router 0, deck passes, LVS passes | sign-off |
+| static IR drop | 1% partition, 2% top | partition 0.73%: met; top 1.65% at SS: met | sign-off's ir, partition run 19, top run 26 |
+| power | reported | partition 44.0 mW at SS on the bench's workload (run 19), unit 225.5 mW (top run 26) | sign-off's power |
+| flat timing across the levels | setup and hold met | met: setup +4.1 ps at SS, hold +0.5 ps at FF, in both modes (partition run 16 with top run 23: hold +1.3 ps) | `make check-flat-timing`, partition run 19 with top run 26 |
+| rule report | zero violations | reserved M7 clean; trunk segments off their layers beyond the 1.0 um pin-access reach: 580 on 62 nets (partition runs 17 and 19; 635 in run 13) and 497 on 37 nets (top runs 24 and 26; 559 in top run 23); listed cells unpadded: 0 at both levels: missed. With the trunk stage: 0 in partition run 18 (2e599db), 82 on 6 nets in top trial 24t | `make check-rules`, partition run 19 with top run 26; `scripts/rule_report.py` on partition run 18 and on trial 24t's database |
+| scan | every chain shifts | partition: 8 chains of 1,180 or 1,181 flops, 9,447 flops in 1,437 shift cycles: passes; unit: 36 chains, 42,454 flops in 1,709 shift cycles: passes | `make scan-sim-part` and `make scan-sim-top`, partition run 19 with top run 26 |
+| line and branch coverage | 90% | 100% of lines at both levels; 99.5% of branches (partition) and 99.7% (top) | sign-off's coverage, partition run 19, top run 26 |
+| mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 at both levels | sign-off's mutants, partition run 19, top run 26 |
 
 ## Release 1.0
 
@@ -96,7 +99,8 @@ OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys (read_slang built in),
 Verilator, Icarus Verilog, KLayout, ImageMagick (the layout pictures), Python 3, and Debian's `rumur` for `make
 model`. The targets that `signoff` does not measure (scan shift through every
 chain, four-state reset, flat timing across the hierarchy, skew and insertion
-measured flat, SLVT share, starting utilization and the rule report) are
+measured flat, SLVT share, starting utilization, the rule report and the
+shift-mode reading of the written SDCs) are
 covered by the project's own scripts, each shown failing on a bad input.
 
 ## Use
@@ -114,7 +118,7 @@ covered by the project's own scripts, each shown failing on a bad input.
 | `make part-cts`, `make part-grt`, `make part-route`, `make part-final` | the partition through its clock tree, global routing, detailed routing with the ECO round, and GDS |
 | `make part-eco`, `make top-eco` | the ECO round again on a level's routed database; `part-final` or `top-final` then fills and streams from it |
 | `make part-eco-rounds`, `make top-eco-rounds` | further ECO rounds while the last left setup, hold or slew unmet by its own figures, up to `ECO_ROUNDS` (3, the route stage's round included); `make signoff` runs them |
-| `make part-trunk`, `make top-trunk` | after the ECO rounds: every clock trunk net whose wiring below its layers lies more than 0.9 um from its pins is routed again, in rounds of nets whose pin windows keep apart, up to `TRUNK_ROUNDS` (32); the database before it is kept as `5_2_route_before_trunk.odb`; `make signoff` runs them |
+| `make part-trunk`, `make top-trunk` | after the ECO rounds: every clock trunk net whose wiring below its layers lies more than 0.9 um from its pins is routed again, in rounds of nets whose pin windows keep apart, up to `TRUNK_ROUNDS` (32); the database before it is kept as `5_2_route_before_trunk.odb`; `make signoff` runs them only when `SIGNOFF_TRUNK_ROUNDS` is given |
 | `make part-abstract` | the partition's LEF and one Liberty view per corner, each in a session of its own, from the routed database and its SPEF |
 | `make top-synth`, `make top-place`, `make top-early` | the top level |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top through its clock tree, routing and GDS |
@@ -125,6 +129,7 @@ covered by the project's own scripts, each shown failing on a bad input.
 | `make check-floorplan-bad` | shows the floorplan check failing on a bad floorplan |
 | `make check-restructure`, `make check-restructure-bad` | proves the restructured wave state equal to the module before the change, and shows the proof failing on a bad copy |
 | `make handoff`, `make check-handoff` | the hand-off views of both levels and their check; `make signoff` ends with them |
+| `make check-shift`, `make check-shift-bad` | each level's written shift-mode SDC read in a plain OpenSTA session at SS and FF: every register behind a clock gate and every SE pin timed, no endpoint unconstrained beyond the flat check's list; and the check failing on an SDC that holds `scan_en` at 1; `make signoff` runs them after the hand-off |
 
 `build/` holds every generated file. CI runs `.ci/run`, which installs what it
 needs and runs the model self-test, lock, design, bench and coverage, the
@@ -164,16 +169,16 @@ Every miss stands in `signoff/pending` with its figure and cause:
   tech file and GDS were written again (in the run record).
 - Wide trunk nets (`TRUNK_NDR_LAYERS`) left rect-only shapes on M5 in a
   trial and are off until a trial on M6 and M7 routes clean.
-- `make signoff` at 3fe0bab ended with exit 1: its top sign-off failed
-  only on the pending row of top run 23's hold miss, which that run no
-  longer had, and its own checks on the rule report above. e059560 removed
-  the row and recorded the figures; sign-off of the same databases then
-  passes at both levels. A `make signoff` at e059560 or later has not run
-  in full; partition run 17 repeated partition run 16's figures exactly,
-  so runs repeat at a fixed commit and thread count.
-- The clone first ran `make build-part` at c89a937 and was then moved to
-  3fe0bab, which changed only the top's ECO round, before `make signoff`
-  went on (in the run record).
+- `make signoff` at 4d5159c (partition run 19, top run 26) ended with
+  exit 1. In the clone the partition's sign-off failed only `record` (the
+  shift mode's new endpoint and exception counts), and the top's failed
+  `record`, `levels` (on that partition report) and `crossings` (the
+  functional crossings that shift mode now sees had entries for the
+  functional mode only). 421112a and 2332a2f recorded the figures, 074a359
+  named the shift mode in the crossing entries, and sign-off of the same
+  databases in the checkout then passes at both levels. The own checks
+  failed on the rule report above. Both levels repeat partition run 17 and
+  top run 24 at the same thread count.
 - The top's timing margins are small: setup +5.8 ps at SS and hold
   +1.4 ps at FF, both on the SIMD inputs into the partitions, which come
   from the top's ports with no register between. Flat timing reads
@@ -184,12 +189,13 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - Sign-off run in a copy of the tree outside the checkout cannot compare
   the lock (`lock` not applicable there); the passes of record ran in the
   checkout, where it passes.
-- Local CI (`.ci/run` in a fresh clone, empty HOME) at b0a5899: 11
-  passed, 0 failed; after it only records and this README changed.
+- Local CI (`.ci/run` in a fresh clone, empty HOME) at 2332a2f: 11
+  passed, 0 failed; after it the shift check's allowed list (236c760),
+  records and documents changed.
 - Two classes of control-logic mutant survive; the plan explains why
   neither can be seen at a port.
 - SRAM timing rests on the kit's typical-only views, derated 10%.
-- Hand-off: `make signoff` wrote all 22 views from partition run 17 and
-  top run 24 and checked them (3fe0bab).
+- Hand-off: the views of partition run 19 and top run 26 were written
+  and checked with `make check-shift` from 2332a2f (see the run record).
 - A change to an SDC restarts ORFS from synthesis (`clock_period.txt`
   follows it).
