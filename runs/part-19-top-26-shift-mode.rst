@@ -228,8 +228,8 @@ checks`` (the rule report's trunk segments, which stand in
 4d5159c, which has no check-shift, ran after these; the hand-off views of
 record are build/handoff-26 above.
 
-Local CI (``.ci/run`` in a fresh clone at 2332a2f, empty HOME): 11
-passed, 0 failed.
+Local CI (``.ci/run`` in a fresh clone, empty HOME): 11 passed, 0 failed
+at 2332a2f, and again at 757f918.
 
 Not done in this run: the trunk stage (``SIGNOFF_TRUNK_ROUNDS`` not given),
 new layout pictures (the layout is that of partition run 17 and top run

@@ -19,7 +19,8 @@ leaf nets in amber. The routed partition (run 17) is in
 
 Both levels are signed off by `signoff` in functional and scan shift
 mode: `SIGNOFF PASS ifu_part` (29 checks pass) and `SIGNOFF PASS ifu`
-(30 checks pass), with the lock compared. The databases come from one
+(30 checks pass), with the lock compared (from 421112a and 2332a2f). The
+databases come from one
 `make signoff` in a fresh clone (partition run 19 and top run 26, commit
 4d5159c, eight threads), which repeats the layout of release 1.0
 (partition run 17 and top run 24) with the shift mode mended: it now
@@ -189,9 +190,8 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - Sign-off run in a copy of the tree outside the checkout cannot compare
   the lock (`lock` not applicable there); the passes of record ran in the
   checkout, where it passes.
-- Local CI (`.ci/run` in a fresh clone, empty HOME) at 2332a2f: 11
-  passed, 0 failed; after it the shift check's allowed list (236c760),
-  records and documents changed.
+- Local CI (`.ci/run` in a fresh clone, empty HOME) at 757f918: 11
+  passed, 0 failed; after it only records and this README changed.
 - Two classes of control-logic mutant survive; the plan explains why
   neither can be seen at a port.
 - SRAM timing rests on the kit's typical-only views, derated 10%.
