@@ -305,8 +305,10 @@ Let the pin rise between edges ``F0`` and ``F1``. The pin must stay low
 across at least three rising edges of ``clk_core`` (``F0`` no earlier than
 ``E3``). The core leaves reset at edge ``F3``, takes its whole configuration
 from the ring domain and then goes live. The first live cycle comes at most 6
-ring cycles and 4 core cycles after ``F3``, or after the synchronized ring
-reset is released if the ring domain is then in reset. The first live cycle is the first cycle in which ``l2_live`` is high.
+ring cycles and 4 core cycles after ``F3``. If the ring domain is in reset
+at ``F3``, or enters reset before the first live cycle, this bound counts
+from the release of the synchronized ring reset instead. The first live
+cycle is the first cycle in which ``l2_live`` is high.
 ``l2_ret_ready`` is high in that cycle, and ``simd<n>_live`` rises in it for
 every enabled partition. A redirect in that cycle is accepted and one in the
 cycle before it is ignored. No pick can be accepted in either cycle, because
