@@ -14,9 +14,9 @@ ifu``) in functional and scan shift mode on the databases of one ``make
 signoff`` from a fresh clone at commit 4d5159c, partition run 19 and top
 run 26, signed off from 421112a and 2332a2f. Their layout repeats that of
 partition run 17 and top run 24 (``make signoff`` at commit 3fe0bab,
-release 1.0), and every functional figure is the same; runs 19 and 26
-differ in the shift mode, which now clocks every register behind a clock
-gate.
+release 1.0), and every functional figure is the same. In shift mode
+every register behind a clock gate is clocked and ``scan_en`` is timed to
+every SE pin.
 Partition run 17 gives the same sign-off figures as partition run 16.
 Top run 24 repeats top run 23 up to its ECO round, whose figures before the
 round are the same, and differs from it by that round, which delays the
@@ -708,7 +708,8 @@ passes an SRAM):
    :header-rows: 1
    :widths: 20 40 40
 
-   * - check     - ``ifu_part``, partition run 19 (as run 17)
+   * - check
+     - ``ifu_part``, partition run 19 (as run 17)
      - ``ifu``, top run 26 on partition run 19's views (as top run 24)
    * - setup at SS
      - +4.1 ps (``u_align/select[4]`` to ``u_align/g_wave[0].current``),
@@ -747,10 +748,12 @@ sign-off's (partition from 421112a, top from 2332a2f); the record is
      - run
    * - setup at SS, functional mode (``u_align/select[4]`` to
        ``u_align/g_wave[0].current``, inside a partition)
-     - +4.1 ps     - partition run 19, top run 26
+     - +4.1 ps
+     - partition run 19, top run 26
    * - hold at FF, functional and shift modes
      - +0.5 ps (+1.3 ps in partition run 16 with top run 23, ``simd_live_q[2]``
-       to ``simd2_live``)     - partition run 19, top run 26
+       to ``simd2_live``)
+     - partition run 19, top run 26
 
 The SIMD inputs can read worse on the views than flat. In top run 23 the two
 ``simd1_op_ready`` endpoints missed hold at FF by 1.5 ps on the views, where
@@ -815,11 +818,10 @@ mode does. ``make check-shift`` reads each level's written shift SDC in a
 plain OpenSTA session on the hand-off netlist and SPEF at SS and FF: every
 register behind a clock gate has a timed hold path on SI, every SE pin a
 timed path from ``scan_en``, and no endpoint is unconstrained (the record
-"Partition run 19 and top run 26" gives the paths). Held at 1, as before
-commit 4d5159c, ``scan_en`` would hold every gate's SE pin at 1, OpenSTA
-would then pass no rising edge through the gate, and the registers behind
-it would go untimed; ``make check-shift-bad`` shows the check failing on
-such an SDC. The pin order
+"Partition run 19 and top run 26" gives the paths). ``make check-shift-bad`` shows
+the check failing on an SDC that holds ``scan_en`` at 1, through which
+OpenSTA passes no rising edge at any clock gate, so that the registers
+behind the gates go untimed. The pin order
 (``flow/pins/ifu_part.pins``, with ``flow/ifu/pins.tcl`` for the top's other
 pins) and the rule report (``make check-rules``) are kept in the repository.
 

@@ -23,9 +23,9 @@ mode: `SIGNOFF PASS ifu_part` (29 checks pass) and `SIGNOFF PASS ifu`
 databases come from one
 `make signoff` in a fresh clone (partition run 19 and top run 26, commit
 4d5159c, eight threads), which repeats the layout of release 1.0
-(partition run 17 and top run 24) with the shift mode mended: it now
-clocks every register behind a clock gate and times `scan_en` to every SE
-pin (`runs/part-19-top-26-shift-mode.rst`). One of the project's own
+(partition run 17 and top run 24). In shift mode every register behind a
+clock gate is clocked and `scan_en` is timed to every SE pin
+(`runs/part-19-top-26-shift-mode.rst`). One of the project's own
 checks still misses: the rule report counts clock trunk segments off their
 layers at both levels (580 and 497), which stands in `signoff/pending`.
 Every other own check, the scan and reset simulations and the hand-off
