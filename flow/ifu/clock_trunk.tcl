@@ -146,8 +146,12 @@ proc build_clock_trunk { master } {
       dict lappend south $nearest $iterm
     }
   }
-  set south_nets {}
-  set strip_y [expr { [ord::dbu_to_microns $strip_top] / 2.0 }]
+  # The strip buffer stands in the strip's upper rows, above its M6 supply
+  # straps, and drives its three or four registers itself: with a tree built
+  # below it, the tree's buffers stood in the lowest rows, and the nets from
+  # the strip buffer down to them crossed the straps, whose M7 stacks left
+  # them on M5 (top trial 24t: 82 segments on 6 nets, four of them these).
+  set strip_y [expr { [ord::dbu_to_microns $strip_top] - 2.0 }]
   dict for {index iterms} $south {
     set x [lindex $channels $index]
     set feed [dict get {0 west 1 centre 2 east} $index]
@@ -160,7 +164,6 @@ proc build_clock_trunk { master } {
       $iterm disconnect
       $iterm connect $leaf
     }
-    lappend south_nets [$leaf getName]
     puts "clock trunk: [llength $iterms] strip registers on the branch down the channel at [format %.1f $x] um"
   }
 
@@ -201,8 +204,9 @@ proc build_clock_trunk { master } {
     puts "clock trunk: $wide nets at twice the width and spacing on $::env(TRUNK_NDR_LAYERS)"
   }
 
-  # the tree builder's nets: the top tap, the ring clock and every clock gate's output
-  set tree_nets [concat [list clk_core_top [[[$block findBTerm clk_ring] getNet] getName]] $south_nets]
+  # the tree builder's nets: the top tap, the ring clock and every clock
+  # gate's output; the strip buffers' nets are leaf nets
+  set tree_nets [list clk_core_top [[[$block findBTerm clk_ring] getNet] getName]]
   foreach inst [$block getInsts] {
     if { [is_clock_gate [[$inst getMaster] getName]] } {
       lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
