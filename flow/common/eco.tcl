@@ -205,6 +205,20 @@ set ::env(HOLD_SLACK_MARGIN) [expr { [env_var_exists_and_non_empty ECO_HOLD_MARG
 # ECO_PORT_HOLD_SETUP_FLOOR), in place of the flow's.
 set port_hold_inputs [expr { [env_var_exists_and_non_empty ECO_PORT_HOLD_INPUTS] ? $::env(ECO_PORT_HOLD_INPUTS)
                              : ([env_var_exists_and_non_empty PORT_HOLD_INPUTS] ? $::env(PORT_HOLD_INPUTS) : {}) }]
+# With ECO_PORT_HOLD_SPLIT, the port-hold step and timing repair never share
+# a session: the route stage's round runs the step and no timing repair, and
+# the later rounds (eco_stage.tcl) repair timing with no port-hold step. On
+# the top's trial 27t, repair_timing stopped on a vertex whose level OpenSTA
+# had not updated after the step had taken buffers out again (STA-2300 on
+# port_hold_36/A, level 23 against 22), and top run 25 crashed at the same
+# place in OpenSTA's search; a session that starts from the written
+# database builds its timing graph anew.
+set port_hold_split [env_var_exists_and_non_empty ECO_PORT_HOLD_SPLIT]
+set later_round [info exists ::eco_later_round]
+if { $port_hold_split && $later_round && [llength $port_hold_inputs] } {
+  puts "eco: no port-hold step in a later round"
+  set port_hold_inputs {}
+}
 if { [llength $port_hold_inputs] } {
   source $::eco_dir/scan_hold.tcl
   source $::eco_dir/port_hold.tcl
@@ -222,8 +236,11 @@ if { [llength $port_hold_inputs] } {
 # With a kept setup slack, the port hold buffers of this round and the
 # earlier ones, with their drivers, are held through the timing repair, whose
 # setup repair to its margin would make them fast again.
+# A round without the port-hold step (ECO_PORT_HOLD_INPUTS given empty) holds
+# the earlier rounds' port hold buffers too.
 set port_hold_held {}
-if { [llength $port_hold_inputs] && [env_var_exists_and_non_empty ECO_PORT_HOLD_SETUP_KEEP] } {
+if { [env_var_exists_and_non_empty ECO_PORT_HOLD_SETUP_KEEP] } {
+  source $::eco_dir/port_hold.tcl
   set port_hold_held [port_hold_chain_cells]
   if { [llength $port_hold_held] } {
     set_dont_touch $port_hold_held
@@ -234,7 +251,9 @@ if { [llength $port_hold_inputs] && [env_var_exists_and_non_empty ECO_PORT_HOLD_
 # A round for hold alone (ECO_HOLD_ONLY): on partition run 11's second
 # round, setup repair crashed in its unbuffer move (stitchTrees) on the core
 # reset's path to simd_op_avail, which it could not mend in the first round.
-if { [env_var_exists_and_non_empty ECO_HOLD_ONLY] } {
+if { $port_hold_split && !$later_round } {
+  puts "eco: timing repair left to the later rounds"
+} elseif { [env_var_exists_and_non_empty ECO_HOLD_ONLY] } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 } elseif { [env_var_exists_and_non_empty ECO_SKIP_BUFFER_MOVES] } {
   # A round on a database that a round has changed before: rebuffering

@@ -179,6 +179,9 @@ export ECO_PORT_HOLD_INPUTS = simd*_pick[*] simd*_op_ready simd*_redirect_valid 
 export ECO_PORT_HOLD_SETUP_FLOOR = 10
 export ECO_PORT_HOLD_SETUP_KEEP = 5
 export ECO_PORT_HOLD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# The route stage's round runs the port-hold step and leaves timing repair to
+# the later rounds, which run no port-hold step (flow/common/eco.tcl).
+export ECO_PORT_HOLD_SPLIT = 1
 export PORT_HOLD_BLOCK_MASTERS = ifu_part
 
 # clock trunk nets: their global routes below the trunk layers are lifted
