@@ -43,6 +43,157 @@ proc place_gate_roots { } {
     puts [format "gate root: %s beside %s, pins %.2f um apart" [$root getName] [$inst getName] [ord::dbu_to_microns $apart]]
   }
 }
+# The y ranges of the M6 supply straps, each widened by margin (dbu), merged
+proc m6_strap_bands { margin } {
+  set bands {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || [[$box getTechLayer] getName] ne "M6" } {
+          continue
+        }
+        lappend bands [list [expr { [$box yMin] - $margin }] [expr { [$box yMax] + $margin }]]
+      }
+    }
+  }
+  set merged {}
+  foreach band [lsort -integer -index 0 $bands] {
+    if { [llength $merged] && [lindex $band 0] <= [lindex $merged end 1] } {
+      lset merged end 1 [expr { max([lindex $merged end 1], [lindex $band 1]) }]
+    } else {
+      lappend merged $band
+    }
+  }
+  return $merged
+}
+
+# Cells with a pin on a clock trunk net: a net from a clock port whose loads
+# are all clock buffers, inverters, gates or partition clock pins, as the
+# rule report counts them
+proc trunk_cells { } {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach name {clk_core clk_ring} {
+    set bterm [$block findBTerm $name]
+    if { $bterm ne "NULL" && [$bterm getNet] ne "NULL" } {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen {}
+  set cells {}
+  while { [llength $queue] } {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set trunk 1
+    set onward {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master getName] eq "ifu_part" } {
+        continue
+      }
+      lappend pins $inst
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [regexp {^(BUF|INV|HB|ICG)} [$master getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend onward [$output getNet]
+          }
+        }
+      } else {
+        set trunk 0
+      }
+    }
+    if { $trunk } {
+      foreach inst $pins {
+        dict set cells [$inst getName] $inst
+      }
+    }
+    lappend queue {*}$onward
+  }
+  return [dict values $cells]
+}
+
+# the trunk cells whose rows meet a band
+proc trunk_cells_in_bands { bands } {
+  set found {}
+  foreach inst [trunk_cells] {
+    set box [$inst getBBox]
+    foreach band $bands {
+      if { [$box yMax] > [lindex $band 0] && [$box yMin] < [lindex $band 1] } {
+        lappend found [list $inst $band]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Trunk cells leave the rows under the M6 supply straps, moved to the
+# nearer row clear of a strap's pair, so that their pins reach M6 beside the
+# straps. In top trial 27t the trunk stage kept failing on M6 spacing to the
+# band's straps at a return gate's tree root beside its gate under them,
+# and in trial 24t at the strip's trunk nets.
+proc clear_strap_rows { label { passes 4 } } {
+  set before -1
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    set left [clear_strap_rows_pass "$label, pass $pass"]
+    # the legalizer puts some back where the rows beside the straps are full
+    if { $left == 0 || $left == $before } {
+      break
+    }
+    set before $left
+  }
+  if { $left } {
+    set names [lmap entry [trunk_cells_in_bands [m6_strap_bands 0]] { [lindex $entry 0] getName }]
+    puts "strap rows ($label): left under the straps themselves: [join $names { }]"
+  }
+}
+
+# one pass: gives the trunk cells left in the strap rows
+proc clear_strap_rows_pass { label } {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bands [m6_strap_bands [expr { $row_height / 2 }]]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach entry [trunk_cells_in_bands $bands] {
+    lassign $entry inst band
+    set box [$inst getBBox]
+    set centre [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set below [expr { (([lindex $band 0] - [$box getDY] - [$core yMin]) / $row_height) * $row_height + [$core yMin] }]
+    set above [expr { (([lindex $band 1] - [$core yMin] + $row_height - 1) / $row_height) * $row_height + [$core yMin] }]
+    set y [expr { $centre - [lindex $band 0] < [lindex $band 1] - $centre ? $below : $above }]
+    if { $y < [$core yMin] } {
+      set y $above
+    }
+    if { [$inst getPlacementStatus] in {LOCKED FIXED} } {
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$box xMin] $y
+    incr moved
+  }
+  if { $moved } {
+    pad_listed_cells
+    detailed_placement
+  }
+  set left [llength [trunk_cells_in_bands $bands]]
+  puts "strap rows ($label): $moved trunk cells moved out, $left left in the rows of [llength $bands] strap pairs"
+  return [expr { $moved ? $left : 0 }]
+}
+
+clear_strap_rows "after the tree"
 place_gate_roots
 
 # The top's own registers and SRAMs meet the partitions' registers, so every
@@ -52,3 +203,4 @@ dict set ::clock_insertion ifu_part [view_insertion $::env(PART_SLOW_LIB_FILE) c
 puts "partition insertion from its view: [dict get $::clock_insertion ifu_part] ps"
 
 finish_clock_tree $::env(TOP_SDC_FILE)
+clear_strap_rows "after timing repair"
