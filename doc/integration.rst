@@ -838,8 +838,11 @@ Known limitations
   timing with partition run 17 reads +4.1 ps of setup and +0.5 ps of hold.
 - The rule report finds clock trunk segments off their layers beyond the
   1.0 um pin-access reach, 580 on 62 nets in partition run 17 and 497 on
-  37 nets in top run 24. The detailed router takes M4 between tree buffers
-  that stand side by side. No listed cell lacks its padding in either run.
+  37 nets in top run 24 (the same in runs 19 and 26). The detailed router
+  takes M4 between tree buffers that stand side by side. No listed cell
+  lacks its padding in either run. The trunk stage leaves none in the
+  partition (partition run 20, not delivered: no top on its views has been
+  signed off).
   The trunk stage that followed the release routes these nets again: on
   partition run 17's database it left none (partition run 18), on top run
   24's it left 82 on 6 nets (trial 24t). The views of this release are

@@ -1084,8 +1084,12 @@ The registers in the strip under the partitions (the strip copy of the
 reset's distribution register, the partition live bits and the SIMD live
 outputs) hang on branches of the trunk of their own, which leave the trunk
 above a channel between two partitions and run straight down the channel to
-a buffer in the strip. Each branch is balanced to the target like a clock
-gate's group. On a leaf wire from the centre tap they arrived 33 ps after
+a buffer in the strip. That buffer stands in the strip's upper rows, above
+its M6 supply straps, and drives its three registers with no tree below it,
+so that no trunk net crosses the straps. Each branch is balanced to the
+target like a clock gate's group. Each clock gate's tree root is placed
+beside its gate after the tree is built, so that the gate's output net is
+pin access only. On a leaf wire from the centre tap they arrived 33 ps after
 every other sink (top run 11), and a branch over a partition wandered on M4
 to M7 in global routing and arrived 250 ps late (top run 12).
 

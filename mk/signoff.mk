@@ -5,9 +5,10 @@
 # if anything did.
 SIGNOFF_JOBS ?= 8
 # The trunk stage is left out of this run unless rounds are given
-# (SIGNOFF_TRUNK_ROUNDS=32): at the top it left 82 segments on 6 nets in its
-# trial, and the top's ECO round crashed on the partition's views written
-# after it (top run 25), so the release pair is built without it.
+# (SIGNOFF_TRUNK_ROUNDS=32): it clears the partition (partition run 20),
+# but at the top it left 31 segments on 5 nets in trial 27t and no top on
+# the partition's views written after it has been signed off, so the pair
+# of record is built without it.
 SIGNOFF_TRUNK_ROUNDS ?= 0
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 

@@ -61,3 +61,6 @@ top-24t-trunk-trial,"the trunk stage alone on a copy of top run 24's routed data
 top-25-eco-crash,"the top on partition run 18's views: synthesis to detailed routing (42 min), then the route stage's ECO round crashed in OpenSTA's search (signal 11 in repair_timing after the port-hold passes), four times, one with one thread, one with the buffers taken out by OpenSTA's network edits; eco before: setup -70.6 ps, hold -21.5 ps; stopped",-70.6,,-21.5,,,,2e599db (flow; tree of 3fe0bab),2026-12-23
 part-19-shift-mode,"make signoff from a fresh clone at 4d5159c, shift mode with scan_en free: synthesis to GDS, views, sign-off in both modes: SIGNOFF PASS ifu_part (29 passed with the lock, from 421112a); layout and functional figures equal partition run 17's; shift: 7,683 scan flops behind clock gates timed, hold +4.2 ps at FF",4.1,0,4.2,0,0 router,6400,4d5159c (sign-off from 421112a),2026-12-23
 top-26-shift-mode,"make signoff from a fresh clone at 4d5159c on partition run 19's views, shift mode with scan_en free: synthesis to GDS with one ECO round, sign-off in both modes: SIGNOFF PASS ifu (30 passed with the lock, from 2332a2f, after 074a359 named shift in the crossing entries); layout and functional figures equal top run 24's; shift: 1,824 scan flops behind clock gates timed, hold +1.4 ps at FF; make check-shift passes on the written SDCs (236c760); own checks pass but the rule report's trunk segments (580 and 497)",5.8,0,1.4,0,0 router,3974,4d5159c (sign-off from 2332a2f),2026-12-23
+part-20-trunk-stage,"the trunk stage (18 rounds) on partition run 19's routed database, then fill, GDS, views and sign-off: SIGNOFF PASS ifu_part (29 passed with the lock, build/signoff/ifu_part-20); rule report: every rule met, 0 trunk segments off (580 in run 19); hold at FF +0.025 ps (4.2 in run 19)",4.1,0,0.0,0,0 router,6400,447d507,2026-12-24
+top-27t-trunk-trial,"from the clock tree on top run 26's placement (partition run 19's views), strip buffers above the straps with no tree below and gate roots beside their gates: the route stage's ECO round stopped in repair_timing (STA-2300 after the port-hold step); split into a port-hold round and repair rounds, three rounds ran; trunk stage from 469 segments on 41 nets to 31 on 5 after round 7 (82 on 6 in trial 24t); figures are the third round's own; no sign-off",6.2,,-0.7,,,,73fda75 and 9fce94c,2026-12-24
+top-27-trunk-views,"synthesis to routing on partition run 20's views with the split ECO round (73fda75 and 9fce94c): the second round's repair_timing ran through where top run 25's crashed; unfinished at landing (ECO rounds, trunk stage and sign-off not reached)",-34.5,,-26.0,,,,73fda75 and 9fce94c,2026-12-24

@@ -32,14 +32,15 @@ Every other own check, the scan and reset simulations and the hand-off
 views pass on the same databases.
 
 A trunk stage after the ECO rounds (`make part-trunk`, `make top-trunk`)
-routes each far trunk net again. On partition run 17's routed database it
-left no trunk segment off its layers (partition run 18, 0 from 580,
-`SIGNOFF PASS ifu_part`, `runs/part-18-trunk-stage.rst`); on top run 24's
-it left 82 on 6 nets, from 497 (trial 24t, `runs/top-24t-trunk-trial.rst`).
-No top has been built and signed off on partition run 18's views: top run
-25 on them reached detailed routing, and its ECO round then crashed in
-OpenSTA four times (`runs/top-25-eco-crash.rst`). `make signoff`
-therefore runs the stage only when `SIGNOFF_TRUNK_ROUNDS` is given.
+routes each far trunk net again. On partition run 19's routed database it
+leaves no trunk segment off its layers (partition run 20, 0 from 580,
+`SIGNOFF PASS ifu_part`). At the top, with the strip and gate-root changes
+of 73fda75, trial 27t came down to 31 segments on 5 nets, from 469; no top
+on partition run 20's views has been signed off yet, and HEAD's top flow
+has not been through `make signoff`
+(`runs/part-20-top-27t-trunk-fixes.rst`). `make signoff` therefore runs
+the stage only when `SIGNOFF_TRUNK_ROUNDS` is given, and the pair of record
+stays partition run 19 with top run 26 from 4d5159c.
 
 ## Targets and results
 
@@ -145,25 +146,31 @@ reference model.
 Every miss stands in `signoff/pending` with its figure and cause:
 
 - Clock trunk segments off their layers (rule report, an own check that
-  `signoff` does not make): 580 in partition run 17 and 497 in top run 24.
-  The detailed router takes M4 between tree buffers that stand side by
-  side. The fourth attempt, the trunk stage, brought partition run 18 to 0
-  and top trial 24t to 82 on 6 nets: the top's south trunk nets, whose
-  pins lie under the M7 VSS straps along the south edge, and two icache
-  return-gate clocks, need a change in the top's floorplan or trunk. This
-  is the one target of the specification that is still missed.
-- Top run 25, on partition run 18's views: the route stage's ECO round
-  crashes in OpenSTA's search (signal 11 in `repair_timing`, after the
-  port-hold passes had taken three buffers out again), with eight threads
-  and with one, and with the buffers taken out by OpenSTA's own network
-  edits; the cause is not found. Until that is mended no top can be
-  built on the new partition; the setup before the round was -70.6 ps
-  (-34.4 ps in top run 24).
+  `signoff` does not make): 580 in partition run 19 and 497 in top run 26,
+  the pair of record. The trunk stage brings the partition to 0
+  (partition run 20, `SIGNOFF PASS ifu_part`, build/signoff/ifu_part-20).
+  At the top, trial 27t (strip buffers above the strip's M6 straps with no
+  tree below them, gate roots beside their gates, 73fda75) brought the
+  stage to 31 segments on 5 nets after seven rounds, from 469 on 41; the
+  nets left meet the band's M6 supply straps. 52c6d38 moves trunk cells
+  out of the rows under the straps (75 of 82 after the tree, 36 after
+  timing repair, 25 staying) and has not been routed. This is the one
+  target of the specification that is still missed
+  (`runs/part-20-top-27t-trunk-fixes.rst`).
+- The top's ECO round stopped in `repair_timing` after the port-hold step
+  (top run 25 on partition run 18's views, signal 11; trial 27t on run 19's,
+  STA-2300, a vertex level not updated after buffers were taken out
+  again). Since 9fce94c the step and the repair run in separate sessions;
+  on partition run 20's views (top run 27) the repair then ran through.
+  Top run 27 was unfinished at landing: no top on partition run 20's views
+  has been signed off, and HEAD's top flow (73fda75, 9fce94c, 52c6d38) has
+  not been through `make signoff`.
 - The trunk stage took 58 minutes at eight threads in the partition (18
   rounds; the line clocks' leaf buffers stand in columns, so their nets go
   one or two a round) and 3.5 to 14 minutes of routing a round at the top.
-  It lowered partition run 18's hold margin at FF from 4.2 ps to 0.0 ps (a
-  scan shift step in the align stage); no ECO round runs after it.
+  It lowered the partition's hold margin at FF from 4.2 ps to 0.0 ps in
+  runs 18 and 20 (a scan shift step in the align stage); no ECO round runs
+  after it. At the top a round took 6 to 20 minutes in trial 27t.
 - A work folder copied to another folder depth keeps ORFS's KLayout tech
   file, whose LEF paths count up from the DEF's folder: the GDS then lost
   its LEF macros and partition run 18's first sign-off failed LVS. The
