@@ -110,7 +110,9 @@ at (296.50, 142.75) um: the gate stands in a row under the band's straps,
 and its root now beside it. ``clknet_0_clk_core_top_regs`` ended in M4 and
 M6 spacing to set-aside wires near (233.5, 147.6) um. Rounds 1 to 7 took
 20, 14, 11, 11, 7, 6 and 7 minutes with the machine shared with top run
-27.
+27. Rounds 8 and 9 kept nothing (the same two nets, 2 violations each),
+and the trial was stopped in round 10 to free the machine; the stage's
+stall rule had not yet ended it.
 
 Strap rows (52c6d38)
 --------------------

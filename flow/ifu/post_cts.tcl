@@ -70,56 +70,18 @@ proc m6_strap_bands { margin } {
   return $merged
 }
 
-# Cells with a pin on a clock trunk net: a net from a clock port whose loads
-# are all clock buffers, inverters, gates or partition clock pins, as the
-# rule report counts them
+source $::env(TOP_COMMON_DIR)/trunk_guides.tcl
+
+# Cells with a pin on a clock trunk net, as the rule report counts them
 proc trunk_cells { } {
-  set block [ord::get_db_block]
-  set queue {}
-  foreach name {clk_core clk_ring} {
-    set bterm [$block findBTerm $name]
-    if { $bterm ne "NULL" && [$bterm getNet] ne "NULL" } {
-      lappend queue [$bterm getNet]
-    }
-  }
-  set seen {}
   set cells {}
-  while { [llength $queue] } {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if { [dict exists $seen [$net getName]] } {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set trunk 1
-    set onward {}
-    set pins {}
+  foreach net [clock_trunk_nets {clk_core clk_ring} {ifu_part}] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { [$master getName] eq "ifu_part" } {
-        continue
-      }
-      lappend pins $inst
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      if { [regexp {^(BUF|INV|HB|ICG)} [$master getName]] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            lappend onward [$output getNet]
-          }
-        }
-      } else {
-        set trunk 0
-      }
-    }
-    if { $trunk } {
-      foreach inst $pins {
+      if { [[$inst getMaster] getName] ne "ifu_part" } {
         dict set cells [$inst getName] $inst
       }
     }
-    lappend queue {*}$onward
   }
   return [dict values $cells]
 }
