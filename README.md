@@ -197,8 +197,10 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - Sign-off run in a copy of the tree outside the checkout cannot compare
   the lock (`lock` not applicable there); the passes of record ran in the
   checkout, where it passes.
-- Local CI (`.ci/run` in a fresh clone, empty HOME) at 757f918: 11
-  passed, 0 failed; after it only records and this README changed.
+- Local CI (`.ci/run` in a fresh clone, empty HOME) at 31b1fba: 11
+  passed, 0 failed; after it the strap-row step's search for trunk cells
+  (56c8025, a flow file that no CI step runs), a record and this README
+  changed.
 - Two classes of control-logic mutant survive; the plan explains why
   neither can be seen at a port.
 - SRAM timing rests on the kit's typical-only views, derated 10%.
