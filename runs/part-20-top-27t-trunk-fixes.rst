@@ -140,13 +140,34 @@ Top run 27 runs ``make top-route``, ``top-eco-rounds``, ``top-trunk`` with
 setup -53.7 ps and hold -16.9 ps before it and left -34.5 and -26.0 ps.
 The second round's ``repair_timing`` ran through in 24 seconds on these
 views, where top run 25's crashed on partition run 18's, and went on to
-route 1,123 nets. The run was still going when this record was written;
-it has no figures beyond these.
+route 1,123 nets. Its detailed routing then stopped at DRT-1231 (no
+access point for ``u_icache.g_return[2].data_q[250]``'s SE pin); the
+round's retry, with the wires of five nets destroyed, left 110 routing
+violations, and the round failed on them (FLW-0976)::
+
+    eco: routing attempt 1 stopped at DRT-1231 on {u_icache.g_return\[2\].data_q\[250\]$_DFF_P_/SE}; 5 nets of their instances and of the round lose their wires
+    eco: 110 routing violations
+    [ERROR FLW-0976] ECO routing left 110 violations.
+
+Top run 27 ends there, with no routed database after a repair round. The
+cause of the violations was not looked into. In trial 27t the same round
+routed 1,238 nets with 0 violations.
+
+Top run 28
+----------
+
+Top run 28 was started at 56c8025 from top run 27's placement (the same
+netlist and partition run 20's views), from the clock tree on, 8 threads,
+in /var/cache/walensee-ifu/top28, so that the strap-row step is routed.
+After the tree it moved 82 trunk cells out of the strap rows and left 5
+(three under the straps themselves). It was in detailed routing when this
+record was written and has no other figures.
 
 Not done
 --------
 
-- No top on partition run 20's views has reached sign-off.
+- No top on partition run 20's views has reached sign-off; top run 27's
+  second ECO round failed on 110 routing violations.
 - The trunk stage at the top is not finished in either run; the rule
   report's trunk item is still open at the top.
 - The strap-row step has not been routed.

@@ -63,4 +63,5 @@ part-19-shift-mode,"make signoff from a fresh clone at 4d5159c, shift mode with 
 top-26-shift-mode,"make signoff from a fresh clone at 4d5159c on partition run 19's views, shift mode with scan_en free: synthesis to GDS with one ECO round, sign-off in both modes: SIGNOFF PASS ifu (30 passed with the lock, from 2332a2f, after 074a359 named shift in the crossing entries); layout and functional figures equal top run 24's; shift: 1,824 scan flops behind clock gates timed, hold +1.4 ps at FF; make check-shift passes on the written SDCs (236c760); own checks pass but the rule report's trunk segments (580 and 497)",5.8,0,1.4,0,0 router,3974,4d5159c (sign-off from 2332a2f),2026-12-23
 part-20-trunk-stage,"the trunk stage (18 rounds) on partition run 19's routed database, then fill, GDS, views and sign-off: SIGNOFF PASS ifu_part (29 passed with the lock, build/signoff/ifu_part-20); rule report: every rule met, 0 trunk segments off (580 in run 19); hold at FF +0.025 ps (4.2 in run 19)",4.1,0,0.0,0,0 router,6400,447d507,2026-12-24
 top-27t-trunk-trial,"from the clock tree on top run 26's placement (partition run 19's views), strip buffers above the straps with no tree below and gate roots beside their gates: the route stage's ECO round stopped in repair_timing (STA-2300 after the port-hold step); split into a port-hold round and repair rounds, three rounds ran; trunk stage from 469 segments on 41 nets to 31 on 5 after round 7 (82 on 6 in trial 24t); figures are the third round's own; no sign-off",6.2,,-0.7,,,,73fda75 and 9fce94c,2026-12-24
-top-27-trunk-views,"synthesis to routing on partition run 20's views with the split ECO round (73fda75 and 9fce94c): the second round's repair_timing ran through where top run 25's crashed; unfinished at landing (ECO rounds, trunk stage and sign-off not reached)",-34.5,,-26.0,,,,73fda75 and 9fce94c,2026-12-24
+top-27-trunk-views,"synthesis to routing on partition run 20's views with the split ECO round (73fda75 and 9fce94c): the second round's repair_timing ran through where top run 25's crashed, and its routing of 1,123 nets then left 110 violations after a DRT-1231 retry, so the round failed (FLW-0976); no trunk stage or sign-off",-34.5,,-26.0,,,,73fda75 and 9fce94c,2026-12-24
+top-28-strap-rows,"from the clock tree on top run 27's placement (partition run 20's views) at 56c8025, with trunk cells out of the M6 strap rows (82 moved, 5 left after the tree): in detailed routing at landing, no figures",,,,,,,56c8025,2026-12-24

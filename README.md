@@ -161,9 +161,9 @@ Every miss stands in `signoff/pending` with its figure and cause:
   (top run 25 on partition run 18's views, signal 11; trial 27t on run 19's,
   STA-2300, a vertex level not updated after buffers were taken out
   again). Since 9fce94c the step and the repair run in separate sessions;
-  on partition run 20's views (top run 27) the repair then ran through.
-  Top run 27 was unfinished at landing: no top on partition run 20's views
-  has been signed off, and HEAD's top flow (73fda75, 9fce94c, 52c6d38) has
+  on partition run 20's views (top run 27) the repair then ran through,
+  but that round's routing left 110 violations and the round failed. No
+  top on partition run 20's views has been signed off, and HEAD's top flow (73fda75, 9fce94c, 52c6d38) has
   not been through `make signoff`.
 - The trunk stage took 58 minutes at eight threads in the partition (18
   rounds; the line clocks' leaf buffers stand in columns, so their nets go
