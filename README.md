@@ -163,8 +163,10 @@ Every miss stands in `signoff/pending` with its figure and cause:
   again). Since 9fce94c the step and the repair run in separate sessions;
   on partition run 20's views (top run 27) the repair then ran through,
   but that round's routing left 110 violations and the round failed. No
-  top on partition run 20's views has been signed off, and HEAD's top flow (73fda75, 9fce94c, 52c6d38) has
-  not been through `make signoff`.
+  top on partition run 20's views has been signed off, and HEAD's top flow
+  (73fda75, 9fce94c, 52c6d38, 56c8025) has not been through `make
+  signoff`. Top run 28, at 56c8025 from top run 27's placement, was in
+  detailed routing at landing.
 - The trunk stage took 58 minutes at eight threads in the partition (18
   rounds; the line clocks' leaf buffers stand in columns, so their nets go
   one or two a round) and 3.5 to 14 minutes of routing a round at the top.
