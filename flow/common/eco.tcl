@@ -4,69 +4,7 @@
 
 set ::eco_dir [file dirname [info script]]
 
-# Extraction runs on a copy in another session, because extract_parasitics
-# drops the router's patch wires from the database it runs on (partition run
-# 6 lost them all and failed minimum area 16,000 times).
-proc eco_parasitics { name } {
-  set odb $::env(RESULTS_DIR)/$name.odb
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_db $odb
-  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -exit -no_init -threads $::env(NUM_CORES) \
-    $::eco_dir/extract_spef.tcl >@ stdout 2>@ stderr
-  file delete $odb
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  # The port budgets count from the register nearest the clock's mean
-  # arrival, which the SDC picks when it is read. Read again on the
-  # extracted wires, it picks as sign-off does, which reads it after them
-  # (top run 21's routed database: the SIMD inputs' worst setup read
-  # -29.6 ps from the register picked on the earlier wires and -25.8 ps from
-  # the one picked on the extracted ones). The wires are read once more
-  # after it, since the SDC's port loads are timed wrongly until they are.
-  if { ![env_var_exists_and_non_empty ECO_SDC_FILE] } {
-    utl::error FLW 987 "ECO_SDC_FILE names no constraints for the ECO round."
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(ECO_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  eco_input_setup_margin
-}
-
-# Inputs that the next level reaches later than their budget says get a
-# later latest arrival in the round (ECO_INPUT_SETUP_PORTS, at
-# ECO_INPUT_SETUP_DELAY ps from the same reference register as the
-# constraints), so that the round repairs their paths past the budget. The
-# constraints that sign-off reads keep the budget. Top run 21f read the
-# partitions' simd_op_ready 14 ps later on their views than the partition's
-# own budget allows for: the top's budget counts from the mean of the top's
-# own registers, 117 ps after a partition's clock pin, and the view's setup
-# value lies about 14 ps above the flat one.
-proc eco_input_setup_margin { } {
-  if { ![env_var_exists_and_non_empty ECO_INPUT_SETUP_PORTS] } {
-    return
-  }
-  if { ![env_var_exists_and_non_empty ECO_INPUT_SETUP_DELAY] } {
-    utl::error FLW 988 "ECO_INPUT_SETUP_PORTS is set without ECO_INPUT_SETUP_DELAY."
-  }
-  set ports [get_ports $::env(ECO_INPUT_SETUP_PORTS)]
-  if { [llength $ports] == 0 } {
-    utl::error FLW 989 "ECO_INPUT_SETUP_PORTS names no port."
-  }
-  set reference [at_mean_arrival clk_core]
-  set_input_delay {*}$reference -max $::env(ECO_INPUT_SETUP_DELAY) $ports
-  puts "eco: [llength $ports] inputs at $::env(ECO_INPUT_SETUP_DELAY) ps latest, from [get_full_name [lindex $reference 3]]"
-}
-
-proc eco_slacks { label } {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  puts [format "eco %s: setup WNS %.1f ps, hold WNS %.1f ps" $label [expr { $setup * 1e12 }] [expr { $hold * 1e12 }]]
-  return [list $setup $hold]
-}
+source $::eco_dir/eco_route.tcl
 
 # {instance {master x y}} for every instance
 proc eco_snapshot { } {
@@ -329,54 +267,6 @@ if { [dict size $changed] > $limit } {
   utl::error FLW 975 "ECO changed [dict size $changed] nets, over its limit of $limit."
 }
 
-# The router can stop at DRT-1231 on a pin that the round did not touch,
-# whose access point the new neighbours took (partition run 8's second trial:
-# a flop's scan enable pin). Every net of that pin's instance then loses its
-# wires too, and the router runs again, at most three times. The nets that
-# the round changed lose the wires of the stopped attempt as well: partition
-# run 9's retry started from them, 528 violations of the stopped pass 3, and
-# its first pass left 2,324.
-proc eco_detailed_route { arguments changed } {
-  set block [ord::get_db_block]
-  set log $::env(RESULTS_DIR)/5_2_eco_route.log
-  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
-    set command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze_eco.log {*}$arguments]
-    if { ![catch { tee -file $log $command } err] } {
-      return
-    }
-    set text [exec cat $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if { $err ne "DRT-1231" || [llength $pins] == 0 } {
-      utl::error FLW 984 "ECO routing stopped with $err."
-    }
-    set nets {}
-    foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-      if { $inst eq "NULL" } {
-        utl::error FLW 985 "ECO routing: no instance for the pin $pin that DRT-1231 names."
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    dict for {name net} $changed {
-      if { [$net getWire] ne "NULL" } {
-        dict set nets $name $net
-      }
-    }
-    dict for {name net} $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: routing attempt $attempt stopped at DRT-1231 on [lmap {m p} $pins {set p}];\
-      [dict size $nets] nets of their instances and of the round lose their wires"
-  }
-  utl::error FLW 986 "ECO routing still stopped at DRT-1231 after three attempts."
-}
-
 # In a session of its own, the router held the wires that the tree's
 # non-default-rule nets already had to that rule's double spacing at cell
 # pins: partition run 13's round run again (run 13r) stopped at 376
@@ -395,18 +285,25 @@ if { [env_var_exists_and_non_empty ECO_CLEAR_NDR] } {
   puts "eco: non-default rules taken off $cleared nets before routing"
 }
 
-# the stage's own router settings (the hook runs inside a procedure)
-eco_detailed_route $::arguments $changed
-
-# the stage fails while the router leaves any violation
-set drc [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
+# The stage's own router settings (the hook runs inside a procedure). A stop
+# at DRT-1231 or violations left send the routing on to new sessions
+# (eco_route.tcl), the last of which finishes the round; the stage then ends
+# there.
+set pins [eco_route_attempt $::arguments]
+if { [llength $pins] } {
+  # the wires of a stopped routing are not kept
+  dict for {name net} $changed {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  eco_clear_stopped_pins $pins
+  eco_route_in_new_sessions $::arguments
+}
+set violations [eco_route_violations]
 puts "eco: $violations routing violations"
 if { $violations > 0 } {
-  utl::error FLW 976 "ECO routing left $violations violations."
+  eco_route_in_new_sessions $::arguments
 }
 
-eco_parasitics 5_2_eco_after
-eco_slacks "after"
-puts "eco after: [sta::max_slew_violation_count] slew violations"
+eco_finish_round

@@ -182,6 +182,12 @@ export ECO_PORT_HOLD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75
 # The route stage's round runs the port-hold step and leaves timing repair to
 # the later rounds, which run no port-hold step (flow/common/eco.tcl).
 export ECO_PORT_HOLD_SPLIT = 1
+# The tree's non-default rules come off before the round routes, as in the
+# partition: a round's routing that goes on in a new session
+# (flow/common/eco_route.tcl) reads the rules' nets' wires at the rules'
+# double spacing at cell pins, which the router never cleared there
+# (partition run 13r).
+export ECO_CLEAR_NDR = 1
 export PORT_HOLD_BLOCK_MASTERS = ifu_part
 
 # clock trunk nets: their global routes below the trunk layers are lifted
