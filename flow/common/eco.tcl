@@ -289,6 +289,7 @@ if { [env_var_exists_and_non_empty ECO_CLEAR_NDR] } {
 # at DRT-1231 or violations left send the routing on to new sessions
 # (eco_route.tcl), the last of which finishes the round; the stage then ends
 # there.
+file delete $::env(RESULTS_DIR)/5_2_eco_stops.txt
 set pins [eco_route_attempt $::arguments]
 if { [llength $pins] } {
   # the wires of a stopped routing are not kept

@@ -99,8 +99,9 @@ proc eco_route_violations { } {
 # movable standard cells that abut such a pin's instance in its row
 # (ECO_PIN_CLEARANCE um, 0.3) are placed again with ECO_PIN_PADDING sites
 # (4, fewer where that finds no room) on each side, every other cell held,
-# and the nets of the moved cells and of the instance lose their wires.
-# Returns the names of the moved cells.
+# and the nets of the moved cells and of the instance lose their wires. An
+# instance stopped on again in the same round (5_2_eco_stops.txt) is placed
+# again itself as well. Returns the names of the moved cells.
 proc eco_clear_stopped_pins { pins } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -115,6 +116,21 @@ proc eco_clear_stopped_pins { pins } {
     dict set stopped [$inst getName] $inst
   }
   set moving {}
+  set stops $::env(RESULTS_DIR)/5_2_eco_stops.txt
+  set earlier {}
+  if { [file exists $stops] } {
+    set file [open $stops]
+    set earlier [split [string trim [read $file]] \n]
+    close $file
+  }
+  set file [open $stops a]
+  dict for {name inst} $stopped {
+    puts $file $name
+    if { $name in $earlier && [$inst getPlacementStatus] eq "PLACED" } {
+      dict set moving $name $inst
+    }
+  }
+  close $file
   dict for {name inst} $stopped {
     set box [$inst getBBox]
     foreach other [$block getInsts] {
@@ -169,7 +185,7 @@ proc eco_clear_stopped_pins { pins } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: DRT-1231 on [join $pins]: [dict size $moving] abutting cells placed again\
+  puts "eco: DRT-1231 on [join $pins]: [dict size $moving] cells placed again\
     ([join [dict keys $moving]]), [dict size $nets] nets lose their wires"
   return [dict keys $moving]
 }
