@@ -205,11 +205,22 @@ proc eco_finish_round { } {
 # On a small block (the flow's gcd), 9 violations left by a first routing
 # stayed at 9 through the 64 passes of a second routing in the same session;
 # a new session on the database that the first wrote ended at 0 after its
-# fourth pass. At most ECO_ROUTE_SESSIONS sessions (4) run; the one that
-# routes clean finishes the round and writes 5_2_route.odb, and the stage
-# then ends.
+# fourth pass. The tree's non-default rules come off first, as with
+# ECO_CLEAR_NDR: a new session reads the wires that their nets already have
+# at the rules' double spacing at cell pins, and partition run 13r's round
+# run again kept 269 such violations through 64 passes. At most
+# ECO_ROUTE_SESSIONS sessions (4) run; the one that routes clean finishes
+# the round and writes 5_2_route.odb, and the stage then ends.
 proc eco_route_in_new_sessions { arguments } {
   set sessions [expr { [env_var_exists_and_non_empty ECO_ROUTE_SESSIONS] ? $::env(ECO_ROUTE_SESSIONS) : 4 }]
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "eco: non-default rules taken off $cleared nets before the new sessions"
   set db 5_2_eco_routing.odb
   write_db $::env(RESULTS_DIR)/$db
   for { set session 1 } { $session <= $sessions } { incr session } {

@@ -146,12 +146,22 @@ proc build_clock_trunk { master } {
       dict lappend south $nearest $iterm
     }
   }
-  # The strip buffer stands in the strip's upper rows, above its M6 supply
-  # straps, and drives its three or four registers itself: with a tree built
-  # below it, the tree's buffers stood in the lowest rows, and the nets from
-  # the strip buffer down to them crossed the straps, whose M7 stacks left
-  # them on M5 (top trial 24t: 82 segments on 6 nets, four of them these).
-  set strip_y [expr { [ord::dbu_to_microns $strip_top] - 2.0 }]
+  # In the flow of record the strip buffer stands at the strip's middle and
+  # the tree builder builds the tree below it. With TOP_TRUNK_TRIAL it
+  # stands in the strip's upper rows, above its M6 supply straps, and drives
+  # its three or four registers itself: with a tree built below it, the
+  # tree's buffers stood in the lowest rows, and the nets from the strip
+  # buffer down to them crossed the straps, whose M7 stacks left them on M5
+  # (top trial 24t: 82 segments on 6 nets, four of them these). Top run 29
+  # built so read 69.2 ps of clock slew at TT at simd_live_q[0], 88 um from
+  # its strip buffer (limit 60).
+  set trunk_trial [env_var_exists_and_non_empty TOP_TRUNK_TRIAL]
+  set south_nets {}
+  if { $trunk_trial } {
+    set strip_y [expr { [ord::dbu_to_microns $strip_top] - 2.0 }]
+  } else {
+    set strip_y [expr { [ord::dbu_to_microns $strip_top] / 2.0 }]
+  }
   dict for {index iterms} $south {
     set x [lindex $channels $index]
     set feed [dict get {0 west 1 centre 2 east} $index]
@@ -164,6 +174,7 @@ proc build_clock_trunk { master } {
       $iterm disconnect
       $iterm connect $leaf
     }
+    lappend south_nets [$leaf getName]
     puts "clock trunk: [llength $iterms] strip registers on the branch down the channel at [format %.1f $x] um"
   }
 
@@ -204,9 +215,13 @@ proc build_clock_trunk { master } {
     puts "clock trunk: $wide nets at twice the width and spacing on $::env(TRUNK_NDR_LAYERS)"
   }
 
-  # the tree builder's nets: the top tap, the ring clock and every clock
-  # gate's output; the strip buffers' nets are leaf nets
+  # the tree builder's nets: the top tap, the ring clock, the strip buffers'
+  # nets (with TOP_TRUNK_TRIAL leaf nets instead) and every clock gate's
+  # output
   set tree_nets [list clk_core_top [[[$block findBTerm clk_ring] getNet] getName]]
+  if { !$trunk_trial } {
+    lappend tree_nets {*}$south_nets
+  }
   foreach inst [$block getInsts] {
     if { [is_clock_gate [[$inst getMaster] getName]] } {
       lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]

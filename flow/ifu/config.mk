@@ -179,15 +179,19 @@ export ECO_PORT_HOLD_INPUTS = simd*_pick[*] simd*_op_ready simd*_redirect_valid 
 export ECO_PORT_HOLD_SETUP_FLOOR = 10
 export ECO_PORT_HOLD_SETUP_KEEP = 5
 export ECO_PORT_HOLD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# The trunk trial (TOP_TRUNK_TRIAL=1): the strip buffers above the strip's
+# straps with no tree below them (flow/ifu/clock_trunk.tcl), each clock
+# gate's tree root beside its gate and trunk cells out of the strap rows
+# (flow/ifu/post_cts.tcl), and the split ECO round below. Off in the flow of
+# record (top run 26); on, top run 29 missed clock slew at TT (README).
+export TOP_TRUNK_TRIAL ?=
+ifneq ($(TOP_TRUNK_TRIAL),)
 # The route stage's round runs the port-hold step and leaves timing repair to
-# the later rounds, which run no port-hold step (flow/common/eco.tcl).
+# the later rounds, which run no port-hold step (flow/common/eco.tcl): the
+# trial's route-stage round crashed in repair_timing after the step (trial
+# 27t, STA-2300).
 export ECO_PORT_HOLD_SPLIT = 1
-# The tree's non-default rules come off before the round routes, as in the
-# partition: a round's routing that goes on in a new session
-# (flow/common/eco_route.tcl) reads the rules' nets' wires at the rules'
-# double spacing at cell pins, which the router never cleared there
-# (partition run 13r).
-export ECO_CLEAR_NDR = 1
+endif
 export PORT_HOLD_BLOCK_MASTERS = ifu_part
 
 # clock trunk nets: their global routes below the trunk layers are lifted

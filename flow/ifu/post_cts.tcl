@@ -155,8 +155,13 @@ proc clear_strap_rows_pass { label } {
   return [expr { $moved ? $left : 0 }]
 }
 
-clear_strap_rows "after the tree"
-place_gate_roots
+# The trunk trial's steps (TOP_TRUNK_TRIAL, README): off in the flow of
+# record, which top run 26 signed off
+set trunk_trial [env_var_exists_and_non_empty TOP_TRUNK_TRIAL]
+if { $trunk_trial } {
+  clear_strap_rows "after the tree"
+  place_gate_roots
+}
 
 # The top's own registers and SRAMs meet the partitions' registers, so every
 # group is brought to the partition clock pins' latency plus the insertion
@@ -165,4 +170,6 @@ dict set ::clock_insertion ifu_part [view_insertion $::env(PART_SLOW_LIB_FILE) c
 puts "partition insertion from its view: [dict get $::clock_insertion ifu_part] ps"
 
 finish_clock_tree $::env(TOP_SDC_FILE)
-clear_strap_rows "after timing repair"
+if { $trunk_trial } {
+  clear_strap_rows "after timing repair"
+}
