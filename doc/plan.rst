@@ -1084,14 +1084,19 @@ The registers in the strip under the partitions (the strip copy of the
 reset's distribution register, the partition live bits and the SIMD live
 outputs) hang on branches of the trunk of their own, which leave the trunk
 above a channel between two partitions and run straight down the channel to
-a buffer in the strip. That buffer stands in the strip's upper rows, above
-its M6 supply straps, and drives its three registers with no tree below it,
-so that no trunk net crosses the straps. Each branch is balanced to the
-target like a clock gate's group. Each clock gate's tree root is placed
-beside its gate after the tree is built, so that the gate's output net is
-pin access only. On a leaf wire from the centre tap they arrived 33 ps after
-every other sink (top run 11), and a branch over a partition wandered on M4
-to M7 in global routing and arrived 250 ps late (top run 12).
+a buffer in the strip, and the tree builder builds the tree below that
+buffer. Each branch is balanced to the target like a clock gate's group. On
+a leaf wire from the centre tap they arrived 33 ps after every other sink
+(top run 11), and a branch over a partition wandered on M4 to M7 in global
+routing and arrived 250 ps late (top run 12).
+
+A trial of the trunk's layers (``TOP_TRUNK_TRIAL=1``, off in the flow of
+record) puts that buffer in the strip's upper rows, above its M6 supply
+straps, to drive its three registers with no tree below it, so that no
+trunk net crosses the straps; it places each clock gate's tree root beside
+its gate and moves trunk cells out of the rows under the straps. Built so,
+top run 29 read 69.2 ps of clock slew at TT at ``simd_live_q[0]``, 88 um
+from its strip buffer, against the 60 ps limit.
 
 The balance is needed because each level would otherwise build its tree to
 its own sinks. With the top's tree built to its own sinks at 250 ps and

@@ -65,3 +65,6 @@ part-20-trunk-stage,"the trunk stage (18 rounds) on partition run 19's routed da
 top-27t-trunk-trial,"from the clock tree on top run 26's placement (partition run 19's views), strip buffers above the straps with no tree below and gate roots beside their gates: the route stage's ECO round stopped in repair_timing (STA-2300 after the port-hold step); split into a port-hold round and repair rounds, three rounds ran; trunk stage from 469 segments on 41 nets to 31 on 5 after round 7 (82 on 6 in trial 24t); figures are the third round's own; no sign-off",6.2,,-0.7,,,,73fda75 and 9fce94c,2026-12-24
 top-27-trunk-views,"synthesis to routing on partition run 20's views with the split ECO round (73fda75 and 9fce94c): the second round's repair_timing ran through where top run 25's crashed, and its routing of 1,123 nets then left 110 violations after a DRT-1231 retry, so the round failed (FLW-0976); no trunk stage or sign-off",-34.5,,-26.0,,,,73fda75 and 9fce94c,2026-12-24
 top-28-strap-rows,"from the clock tree on top run 27's placement (partition run 20's views) at 56c8025, with trunk cells out of the M6 strap rows (82 moved, 5 left after the tree): in detailed routing at landing, no figures",,,,,,,56c8025,2026-12-24
+part-21-make-signoff,"make signoff from a fresh clone (8ab32f1, moved to e1e3269 before the partition's ECO round): repeats partition run 19; the route stage's round left setup +0.6 ps and hold +4.2 ps with 0 routing violations; SIGNOFF PASS ifu_part in the clone (28 passed, no lock there; record 19 of 19) and in the checkout",4.1,0,4.2,0,0 router,6400,e1e3269,2026-12-25
+top-29-trunk-trial-signoff,"make signoff's top on partition run 21's views with the trunk trial's steps on (e1e3269, as at 8ab32f1 but with the new ECO routing sessions and the tree's non-default rules off before each round routes): two rounds routed clean in their own sessions (round 2: 1,106 nets, setup +4.4 ps, hold +5.6 ps); sign-off failed clocks only: 69.2 ps of clock slew at TT at simd_live_q[0], 88 um from its strip buffer (limit 60); setup +5.0 ps, hold +5.9 ps",5.0,,5.9,,0 router,3953,e1e3269,2026-12-25
+top-30-flow-of-record,"the top from synthesis at 2359869 (trunk trial off) on partition run 21's views through make signoff's top targets: repeats top run 26 (round 1: -34.4/-18.1 ps before, +4.9/+0.4 ps after, 1,647 nets, 0 routing violations); SIGNOFF PASS ifu (30 passed, lock compared, record 20 of 20 equal to run 26's) and SIGNOFF PASS ifu_part on partition run 21 in the checkout; rule report 580 and 497 as in runs 19 and 26",5.8,0,1.4,0,0 router,3974,2359869,2026-12-25

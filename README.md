@@ -23,8 +23,11 @@ mode: `SIGNOFF PASS ifu_part` (29 checks pass) and `SIGNOFF PASS ifu`
 databases come from one
 `make signoff` in a fresh clone (partition run 19 and top run 26, commit
 4d5159c, eight threads), which repeats the layout of release 1.0
-(partition run 17 and top run 24). In shift mode every register behind a
-clock gate is clocked and `scan_en` is timed to every SE pin
+(partition run 17 and top run 24). The flow at the landed commit builds
+the same pair again: partition run 21 and top run 30 repeat runs 19 and 26
+and sign off with the same recorded figures
+(`runs/part-21-top-29-30-eco-sessions.rst`). In shift mode every register
+behind a clock gate is clocked and `scan_en` is timed to every SE pin
 (`runs/part-19-top-26-shift-mode.rst`). One of the project's own
 checks still misses: the rule report counts clock trunk segments off their
 layers at both levels (580 and 497), which stands in `signoff/pending`.
@@ -34,13 +37,16 @@ views pass on the same databases.
 A trunk stage after the ECO rounds (`make part-trunk`, `make top-trunk`)
 routes each far trunk net again. On partition run 19's routed database it
 leaves no trunk segment off its layers (partition run 20, 0 from 580,
-`SIGNOFF PASS ifu_part`). At the top, with the strip and gate-root changes
-of 73fda75, trial 27t came down to 31 segments on 5 nets, from 469; no top
-on partition run 20's views has been signed off yet, and HEAD's top flow
-has not been through `make signoff`
-(`runs/part-20-top-27t-trunk-fixes.rst`). `make signoff` therefore runs
-the stage only when `SIGNOFF_TRUNK_ROUNDS` is given, and the pair of record
-stays partition run 19 with top run 26 from 4d5159c.
+`SIGNOFF PASS ifu_part`). At the top, a trial of the trunk's layers
+(`TOP_TRUNK_TRIAL=1`: strip buffers above the strip's M6 straps with no
+tree below them, gate roots beside their gates, trunk cells out of the
+strap rows, and a split ECO round) came down to 31 segments on 5 nets in
+trial 27t, from 469 (`runs/part-20-top-27t-trunk-fixes.rst`). Built from a
+clean clone with the trial on (top run 29), the top missed clock slew at
+TT: 69.2 ps at `simd_live_q[0]`, 88 um from its strip buffer, against
+60 ps (`runs/part-21-top-29-30-eco-sessions.rst`). The trial is therefore
+off in the flow of record, and `make signoff` runs the trunk stage only
+when `SIGNOFF_TRUNK_ROUNDS` is given.
 
 ## Targets and results
 
@@ -149,24 +155,30 @@ Every miss stands in `signoff/pending` with its figure and cause:
   `signoff` does not make): 580 in partition run 19 and 497 in top run 26,
   the pair of record. The trunk stage brings the partition to 0
   (partition run 20, `SIGNOFF PASS ifu_part`, build/signoff/ifu_part-20).
-  At the top, trial 27t (strip buffers above the strip's M6 straps with no
-  tree below them, gate roots beside their gates, 73fda75) brought the
-  stage to 31 segments on 5 nets after seven rounds, from 469 on 41; the
-  nets left meet the band's M6 supply straps. 52c6d38 moves trunk cells
-  out of the rows under the straps (75 of 82 after the tree, 36 after
-  timing repair, 25 staying) and has not been routed. This is the one
-  target of the specification that is still missed
-  (`runs/part-20-top-27t-trunk-fixes.rst`).
-- The top's ECO round stopped in `repair_timing` after the port-hold step
-  (top run 25 on partition run 18's views, signal 11; trial 27t on run 19's,
-  STA-2300, a vertex level not updated after buffers were taken out
-  again). Since 9fce94c the step and the repair run in separate sessions;
-  on partition run 20's views (top run 27) the repair then ran through,
-  but that round's routing left 110 violations and the round failed. No
-  top on partition run 20's views has been signed off, and HEAD's top flow
-  (73fda75, 9fce94c, 52c6d38, 56c8025) has not been through `make
-  signoff`. Top run 28, at 56c8025 from top run 27's placement, was in
-  detailed routing at landing.
+  At the top, the trunk trial (`TOP_TRUNK_TRIAL=1`) brought the stage to
+  31 segments on 5 nets in trial 27t, at the band's M6 supply straps, and
+  its top from a clean clone (top run 29) missed clock slew at TT
+  (69.2 ps, limit 60) and was not signed off. This is the one target of
+  the specification that is still missed
+  (`runs/part-20-top-27t-trunk-fixes.rst`,
+  `runs/part-21-top-29-30-eco-sessions.rst`).
+- An ECO round's routing that stops at DRT-1231 or leaves violations now
+  goes on in new sessions, each loading the database that the last wrote
+  (cecf5e2, e1e3269): a second routing in the same session had kept
+  its violations (partition runs 9 and 12, top run 27). The new path has
+  run only on ORFS's gcd example; every round of partition run 21 and top
+  runs 29 and 30 routed clean in its own session, so none of this
+  project's rounds has taken it. The failure of issue 31 (`make signoff`
+  at 8ab32f1: 122 violations in the top's second round, FLW-0976) came
+  from the top flow of 8ab32f1, in which the trial's steps were always
+  on; it was not reproduced here, and whether a DRT-1231 stop came first
+  is not known.
+- With the trial on, the top's route-stage ECO round stopped in
+  `repair_timing` after the port-hold step (top run 25 on partition run
+  18's views, signal 11; trial 27t on run 19's, STA-2300, a vertex level
+  not updated after buffers were taken out again). The trial therefore
+  splits the round: the port-hold step in the route stage's round and the
+  repair in the later rounds (9fce94c), each in a session of its own.
 - The trunk stage took 58 minutes at eight threads in the partition (18
   rounds; the line clocks' leaf buffers stand in columns, so their nets go
   one or two a round) and 3.5 to 14 minutes of routing a round at the top.
@@ -179,16 +191,21 @@ Every miss stands in `signoff/pending` with its figure and cause:
   tech file and GDS were written again (in the run record).
 - Wide trunk nets (`TRUNK_NDR_LAYERS`) left rect-only shapes on M5 in a
   trial and are off until a trial on M6 and M7 routes clean.
-- `make signoff` at 4d5159c (partition run 19, top run 26) ended with
-  exit 1. In the clone the partition's sign-off failed only `record` (the
-  shift mode's new endpoint and exception counts), and the top's failed
-  `record`, `levels` (on that partition report) and `crossings` (the
-  functional crossings that shift mode now sees had entries for the
-  functional mode only). 421112a and 2332a2f recorded the figures, 074a359
-  named the shift mode in the crossing entries, and sign-off of the same
-  databases in the checkout then passes at both levels. The own checks
-  failed on the rule report above. Both levels repeat partition run 17 and
-  top run 24 at the same thread count.
+- `make signoff` at 8ab32f1 stopped in the top's second ECO round
+  (issue 31). In this session a clone of that commit, moved to e1e3269
+  before its partition's ECO round ran, built partition run 21, which
+  repeats partition run 19 (`SIGNOFF PASS ifu_part`, 29 passed, lock
+  compared, `record` on all 19 figures), and top run 29 with the trial's
+  steps on, which failed sign-off on clock slew (above). Top run 30, built
+  from synthesis at 2359869 with the trial off, on partition run 21's
+  views and through the targets that `make signoff` runs (`top-route`,
+  `top-eco-rounds`, `top-trunk` with no rounds, `top-final`), repeats top
+  run 26: `SIGNOFF PASS ifu` (30 passed, lock compared, `record` on all 20
+  figures, each equal to run 26's). No single `make signoff` process has
+  run end to end at the landed commit: the partition came from the run
+  that started at 8ab32f1 and the top was rebuilt apart from it. The own
+  checks fail only on the rule report above (580 and 497, as in runs 19
+  and 26), so `make signoff` still ends with a non-zero exit.
 - The top's timing margins are small: setup +5.8 ps at SS and hold
   +1.4 ps at FF, both on the SIMD inputs into the partitions, which come
   from the top's ports with no register between. Flat timing reads
@@ -199,14 +216,16 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - Sign-off run in a copy of the tree outside the checkout cannot compare
   the lock (`lock` not applicable there); the passes of record ran in the
   checkout, where it passes.
-- Local CI (`.ci/run` in a fresh clone, empty HOME) at 31b1fba: 11
-  passed, 0 failed; after it the strap-row step's search for trunk cells
-  (56c8025, a flow file that no CI step runs), a record and this README
-  changed.
+- Local CI (`.ci/run` in a fresh clone, empty HOME) at e1e3269: 11
+  passed, 0 failed; after it only flow files that no CI step runs
+  (2359869), the run records and the docs changed.
 - Two classes of control-logic mutant survive; the plan explains why
   neither can be seen at a port.
 - SRAM timing rests on the kit's typical-only views, derated 10%.
 - Hand-off: the views of partition run 19 and top run 26 were written
-  and checked with `make check-shift` from 2332a2f (see the run record).
+  and checked with `make check-shift` from 2332a2f, and those of partition
+  run 21 and top run 30 with `make handoff check-handoff check-shift
+  check-shift-bad` at 2359869 (22 views, shift mode passes at both levels
+  and corners; see the run records).
 - A change to an SDC restarts ORFS from synthesis (`clock_period.txt`
   follows it).
