@@ -17,8 +17,8 @@ The failure in issue 31
 The reported log ends in the top's second ECO round, which routed the nets
 that its repair had changed and left 122 violations. The lines before the
 count are not in the report, so whether the router first stopped at
-DRT-1231 is not known. Top run 27 (the same flow on partition run 20's
-views) failed the same way after a DRT-1231 stop: the round destroyed the
+DRT-1231 is not known. Top run 27 (the top flow of 73fda75 and 9fce94c,
+without the strap-row step, on partition run 20's views) failed the same way after a DRT-1231 stop: the round destroyed the
 wires of the stopped instance's nets and routed again in the same session,
 and that second routing ended at 110 violations. Partition runs 9 and 12
 had ended so too (528 and 477).
