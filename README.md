@@ -216,10 +216,8 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - Sign-off run in a copy of the tree outside the checkout cannot compare
   the lock (`lock` not applicable there); the passes of record ran in the
   checkout, where it passes.
-- Local CI (`.ci/run` in a fresh clone, empty HOME) at e1e3269: 11
-  passed, 0 failed. After it 2359869 changed the top's flow files,
-  `flow/ifu/config.mk` among them, which the CI's top synthesis step
-  reads; top run 30 ran that synthesis at 2359869.
+- Local CI (`.ci/run` in a fresh clone, empty HOME) at 6c2bc0e: 11
+  passed, 0 failed; after it only this line changed.
 - Two classes of control-logic mutant survive; the plan explains why
   neither can be seen at a port.
 - SRAM timing rests on the kit's typical-only views, derated 10%.
